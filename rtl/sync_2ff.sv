@@ -1,0 +1,28 @@
+// ===========================================================================
+// sync_2ff.sv
+// Flop-chain synchronizer for one asynchronous bit
+// ===========================================================================
+
+module sync_2ff #(
+    parameter int   STAGES      = 2,
+    parameter logic RESET_VALUE = 1'b0
+) (
+    input  logic clk,
+    input  logic rst_n,
+    input  logic d,
+    output logic q
+);
+
+    logic [STAGES-1:0] stage;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage <= {STAGES{RESET_VALUE}};
+        end else begin
+            stage <= {stage[STAGES-2:0], d};
+        end
+    end
+
+    assign q = stage[STAGES-1];
+
+endmodule
