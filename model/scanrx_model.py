@@ -6,7 +6,7 @@
 
 from gen_coef import coef_table
 
-TAPS = 8
+TAPS = 6
 
 # ---------------------------------------------------------------------------
 # Sizes and formats

@@ -5,42 +5,42 @@
 
 package scanrx_coef_pkg;
 
-  localparam int TAPS = 8;
+  localparam int TAPS = 6;
 
   function automatic logic [12*TAPS-1:0] coef_row(input logic [4:0] phase);
     case (phase)
-      5'd0:   coef_row = 96'h000_000_ffd_00d_3ff_ff4_003_000;
-      5'd1:   coef_row = 96'h000_001_ff7_028_3fb_fde_008_fff;
-      5'd2:   coef_row = 96'h000_002_ff1_045_3f3_fca_00c_fff;
-      5'd3:   coef_row = 96'h000_003_fea_065_3e8_fb8_010_ffe;
-      5'd4:   coef_row = 96'h000_004_fe2_086_3da_fa9_013_ffe;
-      5'd5:   coef_row = 96'h000_006_fda_0aa_3c7_f9c_015_ffe;
-      5'd6:   coef_row = 96'h000_007_fd2_0cf_3b2_f91_017_ffe;
-      5'd7:   coef_row = 96'h000_009_fca_0f6_397_f89_019_ffe;
-      5'd8:   coef_row = 96'h000_00a_fc1_11f_37c_f82_01a_ffe;
-      5'd9:   coef_row = 96'h000_00c_fb9_148_35c_f7e_01b_ffe;
-      5'd10:  coef_row = 96'h000_00d_fb0_173_33c_f7b_01b_ffe;
-      5'd11:  coef_row = 96'hfff_00f_fa8_19e_319_f7a_01b_ffe;
-      5'd12:  coef_row = 96'hfff_011_fa0_1ca_2f3_f7b_01a_ffe;
-      5'd13:  coef_row = 96'hfff_013_f98_1f6_2cc_f7d_019_ffe;
-      5'd14:  coef_row = 96'hfff_014_f91_222_2a4_f80_018_ffe;
-      5'd15:  coef_row = 96'hfff_016_f8a_24e_278_f85_017_fff;
-      5'd16:  coef_row = 96'hfff_017_f85_278_24e_f8a_016_fff;
-      5'd17:  coef_row = 96'hffe_018_f80_2a4_222_f91_014_fff;
-      5'd18:  coef_row = 96'hffe_019_f7d_2cc_1f6_f98_013_fff;
-      5'd19:  coef_row = 96'hffe_01a_f7b_2f3_1ca_fa0_011_fff;
-      5'd20:  coef_row = 96'hffe_01b_f7a_319_19e_fa8_00f_fff;
-      5'd21:  coef_row = 96'hffe_01b_f7b_33c_173_fb0_00d_000;
-      5'd22:  coef_row = 96'hffe_01b_f7e_35c_148_fb9_00c_000;
-      5'd23:  coef_row = 96'hffe_01a_f82_37c_11f_fc1_00a_000;
-      5'd24:  coef_row = 96'hffe_019_f89_397_0f6_fca_009_000;
-      5'd25:  coef_row = 96'hffe_017_f91_3b2_0cf_fd2_007_000;
-      5'd26:  coef_row = 96'hffe_015_f9c_3c7_0aa_fda_006_000;
-      5'd27:  coef_row = 96'hffe_013_fa9_3da_086_fe2_004_000;
-      5'd28:  coef_row = 96'hffe_010_fb8_3e8_065_fea_003_000;
-      5'd29:  coef_row = 96'hfff_00c_fca_3f3_045_ff1_002_000;
-      5'd30:  coef_row = 96'hfff_008_fde_3fb_028_ff7_001_000;
-      5'd31:  coef_row = 96'h000_003_ff4_3ff_00d_ffd_000_000;
+      5'd0:   coef_row = 72'h000_fff_00a_400_ff6_001;
+      5'd1:   coef_row = 72'h000_ffc_021_3fb_fe5_003;
+      5'd2:   coef_row = 72'h000_ffa_03a_3f3_fd5_004;
+      5'd3:   coef_row = 72'h000_ff6_056_3e7_fc8_005;
+      5'd4:   coef_row = 72'h000_ff3_074_3d6_fbd_006;
+      5'd5:   coef_row = 72'h000_fef_094_3c2_fb5_006;
+      5'd6:   coef_row = 72'h000_fea_0b6_3ab_fae_007;
+      5'd7:   coef_row = 72'h000_fe5_0db_390_fa9_007;
+      5'd8:   coef_row = 72'h001_fe0_101_371_fa6_007;
+      5'd9:   coef_row = 72'h001_fdb_129_34f_fa5_007;
+      5'd10:  coef_row = 72'h001_fd5_153_32d_fa4_006;
+      5'd11:  coef_row = 72'h001_fcf_17e_306_fa6_006;
+      5'd12:  coef_row = 72'h002_fca_1aa_2dd_fa8_005;
+      5'd13:  coef_row = 72'h002_fc4_1d6_2b4_fab_005;
+      5'd14:  coef_row = 72'h003_fbe_203_289_faf_004;
+      5'd15:  coef_row = 72'h003_fb9_230_25c_fb4_004;
+      5'd16:  coef_row = 72'h004_fb4_25c_230_fb9_003;
+      5'd17:  coef_row = 72'h004_faf_289_203_fbe_003;
+      5'd18:  coef_row = 72'h005_fab_2b4_1d6_fc4_002;
+      5'd19:  coef_row = 72'h005_fa8_2dd_1aa_fca_002;
+      5'd20:  coef_row = 72'h006_fa6_306_17e_fcf_001;
+      5'd21:  coef_row = 72'h006_fa4_32d_153_fd5_001;
+      5'd22:  coef_row = 72'h007_fa5_34f_129_fdb_001;
+      5'd23:  coef_row = 72'h007_fa6_371_101_fe0_001;
+      5'd24:  coef_row = 72'h007_fa9_390_0db_fe5_000;
+      5'd25:  coef_row = 72'h007_fae_3ab_0b6_fea_000;
+      5'd26:  coef_row = 72'h006_fb5_3c2_094_fef_000;
+      5'd27:  coef_row = 72'h006_fbd_3d6_074_ff3_000;
+      5'd28:  coef_row = 72'h005_fc8_3e7_056_ff6_000;
+      5'd29:  coef_row = 72'h004_fd5_3f3_03a_ffa_000;
+      5'd30:  coef_row = 72'h003_fe5_3fb_021_ffc_000;
+      5'd31:  coef_row = 72'h001_ff6_400_00a_fff_000;
     endcase
   endfunction
 
