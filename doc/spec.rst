@@ -359,7 +359,12 @@ Every cycle each bank does at most one access, in this order of priority:
 2. the oldest entry of its write queue,
 3. a clear-sweep write.
 
-A word enters the queue of its bank at S12 and leaves it in order. A read
+A word enters the queue of its bank at S12 and leaves it in order. A queue
+entry holds only the address and the run. The line number written with it
+comes from a register of the slot that holds the line now writing there,
+because every queue drains within about 20 cycles while a slot is written by
+a new line only three lines (at least 1,900 cycles) later. For the same
+reason a bypass hit is present without a tag compare. A read
 takes the newest matching word from, in order of precedence, the pixel one
 stage ahead of it (entering a queue one edge after the read), the pixel two
 stages ahead (entering at the read edge), the queue as it stands at the read
@@ -382,7 +387,9 @@ case, over periods of 1,399 to 2,400 samples.
 
 A pixel reads its table word at S7. An APB table access uses the table in a
 cycle without a pixel read. A write to the low half of a table word goes to a
-64-bit staging register. A write to the high half writes the whole word,
+32-bit staging register, which one register serves for the whole table and
+which has no reset. A TABLE_HI write with no TABLE_LO write since power-up
+therefore writes an undefined low half. A write to the high half writes the whole word,
 the high half with the staged low half, in one SRAM write. A pixel whose table
 read is clocked after that write uses the new word. Reads of either half
 return the SRAM word.
