@@ -1,0 +1,251 @@
+.. ===========================================================================
+.. testbench.rst
+.. Top-level testbench runs and what they check
+.. ===========================================================================
+
+==========================
+Talkeetna-ScanRx testbench
+==========================
+
+1. Design
+=========
+
+The testbench ``scanrx_tb`` (``tb/scanrx_tb.sv``) instantiates ``scanrx``
+once as ``dut`` and checks it at its ports only. It is written from
+"Talkeetna-ScanRx block specification" and "Talkeetna-ScanRx interface".
+Verilator builds it with ``--binary --timing``, and each run is selected by
+plusargs. Every run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the
+number of failed checks. Each failed check prints one ``BENCH FAIL`` line
+with the time, the case, the pixel or access, and the expected and seen
+values, and a run stops after ten of them (``+max_fail=N`` changes this).
+
+The clocks are generated in whole picoseconds. clk_core takes its period
+from ``+period_ns`` (8.695 ns by default) and clk_apb runs at 20 ns with an
+unrelated phase. The ADC inputs and the APB inputs change on the falling
+edge of their clock, and the outputs are sampled there, so that no check
+depends on the order of events at a rising edge. A watchdog ends a run that
+stops making progress.
+
+2. Cases
+========
+
+Stimulus and expected results come from the reference model, which
+``model/gen_cases.py`` writes into ``tests/cases``. Each case has four files
+of hex text, one value per line, read with ``$readmemh``. Their formats are
+given in the following table.
+
+.. table:: Case files
+
+   ===============  =====  ==========================================================
+   File             Bits   Fields
+   ===============  =====  ==========================================================
+   <case>.stim.hex  54     53 adc_valid, 52 adc_sos, 51:48 adc_sos_time, 47:36 adc_fl2,
+                           35:24 adc_fl1, 23:12 adc_halo, 11:0 adc_fsc, one line per
+                           clk_core cycle
+   <case>.apb.hex   80     79:56 stim cycle at which the access starts (0 before
+                           traffic), 55:52 op, 51:40 byte address, 31:0 write data or
+                           expected read data
+   <case>.exp.hex   88     87:64 stim cycle of the pixel's strobe sample, 63:0 feat_data
+   <case>.len.hex   32     lines of the stim, exp and apb files
+   ===============  =====  ==========================================================
+
+The op codes of an access are 1 (write), 2 (read and compare), 3 (read that
+must end with ``apb_pslverr``) and 4 (write that must end with
+``apb_pslverr``).
+
+A case is played as follows:
+
+1. Both resets are pulsed together for 160 ns.
+2. The accesses with start cycle 0 are done in order.
+3. STATUS is polled until bit 0 (clear sweep busy) reads 0. A read that
+   completes within 512 clk_core cycles of the release must show the sweep
+   busy, and one that starts more than 520 cycles after it must show it done.
+4. The stim lines are presented one per clk_core cycle. The other accesses
+   start in a parallel process at their stim cycle, in order.
+5. After 64 further cycles every expected pixel must have arrived, and
+   STATUS bits 0 and 1 (busy and queue overflow) must read 0.
+
+Every ``feat_valid`` pixel is compared in order with the next expected one,
+over all 64 bits, and a mismatch names each field that differs. Its latency,
+from the cycle in which its strobe sample is on the ``adc_*`` pins to the
+cycle in which ``feat_valid`` shows it, must be exactly 17 cycles (block
+specification, section 3.1). A pixel outside a case, or after the last
+expected one, fails the run.
+
+3. Runs
+=======
+
+The runs, their content and the rules and review findings that they close
+are listed in the following table. Finding ids refer to "Design review
+findings".
+
+.. table:: Runs
+
+   ===================  =====================================================  ===========================
+   Run                  Content                                                Rules and findings
+   ===================  =====================================================  ===========================
+   +test=workload       case workload, the sustained traffic that gives the    spec 3.1, 3.3
+                        throughput and latency figures and the activity for
+                        power
+   +test=lines          cases lines and phase                                  DR-1, DR-2, spec 2.2, 2.3
+   +test=pixels         cases revisit, bins, window and tags                   DR-3, DR-4, R2-2, R2-3,
+                                                                               R2-6, spec 2.5, 2.6
+   +test=values         case values                                            DR-5, spec 2.4, 2.8
+   +test=apb            register reset values, fields, clamps and error        interface 2, 3, 4;
+                        responses, table staging, the bench-built case of      spec 2.2, 2.7, 4.2, 4.3;
+                        section 4, cases table_live and apb_regs               R2-4
+   +test=reset_core     rst_core_n in mid-traffic and at every cycle of an     DR-6, R2-1, interface 4, 5;
+                        access (section 5)                                     spec 4.4, 5.2
+   +test=reset_apb      rst_apb_n in mid-traffic and at every cycle of an      DR-6, R2-1, interface 4, 5;
+                        access (section 5)                                     spec 5.2
+   +test=reset_both     both resets from a random state, together and          interface 5, spec 5.2
+                        overlapping in each order, each followed by case
+                        window (``+seed=N``)
+   ===================  =====================================================  ===========================
+
+Every run also applies the following checks at every cycle, from the first
+reset on.
+
+.. table:: Checks in every cycle
+
+   ======================================================  ==========================
+   Check                                                   Source
+   ======================================================  ==========================
+   ``apb_pready`` is 1 only in an access phase and never   interface 2
+   for two cycles in a row
+   ``apb_prdata`` is 0 while ``apb_pready`` is 0           interface 2
+   every access gets ``apb_pready`` within 64 clk_apb      interface 2
+   cycles
+   ``apb_pready`` is 0 while ``rst_apb_n`` is low          spec 5.2, interface 4
+   ``feat_valid``, ``feat_data`` and ``adc_facet`` are 0   interface 1, spec 5.2
+   while ``rst_core_n`` is low
+   ``feat_data`` holds while ``feat_valid`` is 0           interface 1
+   ``adc_facet`` shows the facet of the newest line start  spec 2.2
+   of the case, except in the 5 cycles after a start
+   ======================================================  ==========================
+
+4. Bench-built case
+===================
+
+Run apb also plays a case that the testbench builds itself, so that the
+facet-timing, correction, halo-width and line-buffer rules are checked
+without the reference model. Every sample is the same (forward scatter
+0x9A5, halo 0x801, F1 1000, F2 3000), and 32 samples precede the first
+line. Each filter phase sums to 1024, so the filtered value equals
+the sample and every field follows from the table word of the pixel's facet
+and bin. The table gives each bin its own gains, halo gains of 0.5 and 1.0
+put a bin below or above the reset threshold, and gains of 0 and 3.999
+reach the ratio and saturation limits. Bins 0 to 30 have an offset of 23 and
+bin 31 an offset of -1000, so every line ends at x_c 23, with a clamp at
+x_c 0 and revisits in its last bin, and the next line starts at x_c 23. The
+loop shift G is set to 6.
+
+The eight lines of the case are given in the following table.
+
+.. table:: Lines of the bench-built case
+
+   ====  =====  ==============  ===============================================================
+   Line  Facet  Start (sample)  What it checks
+   ====  =====  ==============  ===============================================================
+   0     5      32              FACET re-alignment, a doubled start 100 samples in (rejected
+                                count), a missed start 3072 samples in (missed count)
+   1     7      3632            the facet after a missed start, no period update after a missed
+                                start, sub-sample time 8
+   2     0      5679            start one sample after the last strobe of line 1, period update
+                                of facet 7 by floor(-176 / 64) = -3, sub-sample time 3
+   3     1      7727            start two samples after the last strobe of line 2
+   4     2      9774            as line 2, for the next slot
+   5     3      11822           as line 3, for the next slot
+   6     4      13869           as line 2, for the next slot
+   7     5      15917           as line 3, for the next slot
+   ====  =====  ==============  ===============================================================
+
+A line that starts one sample after the last strobe reads the word that the
+pixel one stage ahead is still writing, and one that starts two samples
+after reads the word of the pixel two stages ahead (block specification,
+section 4.2). Each of the three slots meets both. Every facet's line ends
+with one more bin above the threshold than the line before, so only the
+newest word gives the expected width. FACET, STATUS and LINE_COUNT are read
+between the lines, every PERIOD and INCREMENT at the end, and a STATUS write
+must then clear both counts. From line 1 on, every 97 samples two table
+words are read and a third is written again with its own value, so that
+table accesses meet the pixels' table reads at every phase.
+
+Run apb also times the increment. PERIOD is written for all eight facets
+back to back, and PERIOD[2] four more times with gaps of 0 to 24 clk_apb
+cycles, so that writes arrive while an increment is being computed. Each
+INCREMENT read starts 64 clk_core cycles after the last write has
+completed, newest facet first, so the core takes it at least 64 cycles
+after the write that it checks (interface section 3). At the end of the
+bench-built case, PERIOD is also written for the facet of the last period
+update and of the running line, and must read back with its increment.
+
+5. Reset runs
+=============
+
+Each reset pulse is asserted and released away from every clock edge, by at
+least 0.5 ns, and lasts exactly 160 ns, the minimum of block specification
+section 5.2. For an access at a given offset, the pulse starts 4 ns after
+the clk_apb edge that lies that many cycles after the access's setup edge,
+for offsets from -1 to 13. Each offset is tried for a write and a read of
+THRESHOLD, both as the odd and as the even access since the last reset,
+because the handshake toggles alternate (DR-6).
+
+The outcomes that the reset runs require are listed in the following table.
+
+.. table:: Reset outcomes
+
+   ===========================================  =========================================================
+   Event                                        Required outcome
+   ===========================================  =========================================================
+   rst_core_n in mid-traffic (run reset_core)   pixels before it match the start of the expected list,
+                                                none appears after it while traffic runs on into the
+                                                clear sweep, LINE_COUNT then reads 0 and the case
+                                                played again matches exactly
+   rst_core_n during an access                  ``apb_pslverr`` = 1, or a normal end if ``apb_pready``
+                                                rose within 3 cycles of the assertion. A read that ends
+                                                normally returns the right value. THRESHOLD then reads
+                                                its reset value, so no write is replayed
+   access in the first clk_apb cycle after      ``apb_pslverr`` = 1 and no effect, and the next access
+   rst_core_n rises                             ends normally
+   rst_apb_n in mid-traffic (run reset_apb)     the pixel stream matches exactly
+   rst_apb_n during an access                   the master drops the access; THRESHOLD then holds the
+                                                old value, or the written one if the setup edge came
+                                                before the reset, and the next access returns correct
+                                                data
+   write held through rst_apb_n                 no response and no effect
+   access in the first clk_apb cycle after      completes normally with correct data, also when it
+   rst_apb_n rises                              starts with ``apb_penable`` already 1
+   both resets, together or overlapping, from   reset values of CONTROL, THRESHOLD, FACET and PERIOD,
+   random traffic and accesses                  no pixel during the sweep, LINE_COUNT 0, and case
+                                                window matches exactly
+   rst_apb_n released 60 ns before rst_core_n   an access in the first clk_apb cycle after the release
+                                                of rst_apb_n ends with ``apb_pslverr`` = 1
+   ===========================================  =========================================================
+
+6. Figures
+==========
+
+Run workload prints ``FIGURE valid_cycles_per_pixel``, the valid input
+cycles from the first to the last line start divided by the pixels of those
+lines, to three decimals. Every run that compares pixels prints
+``FIGURE latency_cycles``, the largest latency of its pixels. The
+specification's limits are 2.0 and 24. Run workload also prints
+``FIGURE traffic_start_ns`` and ``FIGURE traffic_end_ns``, the simulation
+times at which its traffic starts and ends, which can bound the power window.
+
+7. Limits of the testbench
+==========================
+
+The following points are not checked, or only in part:
+
+- The 32 filter phases (DR-2) are not visible at the ports. Their coverage
+  rests on case phase.
+- STATUS bit 1 is only required to stay 0, so the overflow path is not
+  exercised.
+- The saturation of the elapsed count at 16383 can only occur before the
+  first line start, where it has no effect at the ports.
+- PERIOD writes use values whose clamped result is the same whether the
+  clamp applies to all 32 bits or to bits 19:0, since the interface does not
+  say which.
+- The scan ports are held at 0, since scan shift has its own simulation.
