@@ -129,6 +129,9 @@ P[ref_facet][19:8], ref_facet and facet_next advance by one, measurable is
 cleared, and the missed count advances. The line that was running is not
 changed. At most one timeout is taken per sample.
 
+The start and timeout tests read the whole-sample period of ref_facet from
+a register, so they see a change of P[ref_facet] one clk_core cycle late.
+
 **Re-alignment.** A write to the FACET register sets facet_next. The line in
 progress keeps its facet.
 

@@ -122,16 +122,43 @@ module facet_timing (
     // -----------------------------------------------------------------------
 
     logic [11:0] ref_whole;
+    logic [12:0] timeout_limit;
+    logic [11:0] whole_same;
+    logic [11:0] whole_started;
+    logic [11:0] whole_skipped;
     logic [14:0] elapsed_step;
     logic [13:0] elapsed_advanced;
-    logic [12:0] timeout_limit;
     logic        half_reached;
     logic        flagged;
     logic        accept;
     logic        reject;
     logic        timeout;
 
-    assign ref_whole    = period[ref_facet][19:8];
+    // The whole-sample period of the reference facet and its timeout limit
+    // are registered, because the facet multiplexer in front of the start
+    // and timeout tests failed timing by 4.9 ns after placement. The next
+    // reference facet is known ahead, so only a period change shows one
+    // cycle late.
+    assign whole_same    = period[ref_facet][19:8];
+    assign whole_started = period[facet_next][19:8];
+    assign whole_skipped = period[ref_facet + 3'd1][19:8];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ref_whole     <= PERIOD_RESET[19:8];
+            timeout_limit <= {1'b0, PERIOD_RESET[19:8]} + {2'b00, PERIOD_RESET[19:9]};
+        end else if (accept) begin
+            ref_whole     <= whole_started;
+            timeout_limit <= {1'b0, whole_started} + {2'b00, whole_started[11:1]};
+        end else if (timeout) begin
+            ref_whole     <= whole_skipped;
+            timeout_limit <= {1'b0, whole_skipped} + {2'b00, whole_skipped[11:1]};
+        end else begin
+            ref_whole     <= whole_same;
+            timeout_limit <= {1'b0, whole_same} + {2'b00, whole_same[11:1]};
+        end
+    end
+
     assign elapsed_step = {1'b0, elapsed} + 15'd1;
 
     // Accepted or doubled start
@@ -142,7 +169,6 @@ module facet_timing (
 
     // Missing start
     assign elapsed_advanced = elapsed_step[14] ? 14'h3FFF : elapsed_step[13:0];
-    assign timeout_limit    = {1'b0, ref_whole} + {2'b00, ref_whole[11:1]};
     assign timeout          = valid_s0 & locked & ~accept & (elapsed_advanced >= {1'b0, timeout_limit});
 
     // -----------------------------------------------------------------------
