@@ -184,7 +184,6 @@ module facet_timing (
     logic        last_pixel;
 
     // Reload value
-    assign inc_next       = increment[facet_next];
     assign reload_product = {22'd0, sos_time_s0} * {4'd0, inc_next};
     assign reload         = reload_product[25:4];
 
@@ -262,14 +261,28 @@ module facet_timing (
         t_last  <= sos_time_s0;
     end
 
-    // A FACET write wins over the advance of a start in the same cycle
+    // A FACET write wins over the advance of a start in the same cycle.
+    // The increment of the next line's facet is registered with it, because
+    // the facet multiplexer ahead of the reload product failed timing by
+    // 3.3 ns after placement; only a change of INC shows one cycle late.
+    logic [2:0] facet_following;
+
+    always_comb begin
+        facet_following = facet_next;
+        if (facet_write) begin
+            facet_following = reg_wdata[2:0];
+        end else if (accept | timeout) begin
+            facet_following = facet_next + 3'd1;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             facet_next <= 3'd0;
-        end else if (facet_write) begin
-            facet_next <= reg_wdata[2:0];
-        end else if (accept | timeout) begin
-            facet_next <= facet_next + 3'd1;
+            inc_next   <= INC_RESET;
+        end else begin
+            facet_next <= facet_following;
+            inc_next   <= increment[facet_following];
         end
     end
 
