@@ -1,0 +1,138 @@
+# ============================================================================
+# config.mk  Flow settings for the scanrx block
+# ============================================================================
+
+SCANRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME  = scanrx
+export PLATFORM     = ihp-sg13g2
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+export DESIGN_JSON ?= $(SCANRX_ROOT)/design.json
+export VERILOG_FILES := $(shell python3 $(SCANRX_ROOT)/flow/scripts/design_files.py $(DESIGN_JSON))
+ifeq ($(strip $(VERILOG_FILES)),)
+  $(error no source files read from $(DESIGN_JSON))
+endif
+
+export SDC_FILE ?= $(SCANRX_ROOT)/flow/constraints/scanrx_func.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+SRAM_512 = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_256 = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export TECH_LEF        = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF          = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_512).lef \
+                         $(PLATFORM_DIR)/lef/$(SRAM_256).lef
+
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.lib \
+                              $(PLATFORM_DIR)/lib/$(SRAM_256)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib \
+                              $(PLATFORM_DIR)/lib/$(SRAM_256)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM_512)_typ_1p20V_25C.lib \
+                              $(PLATFORM_DIR)/lib/$(SRAM_256)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export CORNERS        = slow fast
+
+# Synthesis maps against the slow corner, where setup is signed off.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# ABC maps for the core clock, read from the functional constraints.
+export ABC_CLOCK_PERIOD_IN_PS := $(shell awk '/create_clock -name clk_core/ \
+  { for (i = 1; i < NF; i++) if ($$i == "-period") print $$(i + 1) * 1000 }' \
+  $(SCANRX_ROOT)/flow/constraints/scanrx_func.sdc)
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA           = 1
+export NUM_CORES          = 8
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Margins of 24 sites and 2 rows keep the die within 0.1% of 1.5:1 and the
+# core on the site and row grid.
+export CORE_UTILIZATION  = 53
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN_X     = 11.52
+export CORE_MARGIN_Y     = 7.56
+
+export MACRO_COLUMN_GAP  = 80
+export MACRO_HALO        = 8
+export HOLD_STRIP        = 7.56
+export BAND_S_SHARE      = 0.5
+export WEST_REGION_MIN   = 300
+export BAND_MIN          = 150
+export TIE_SEPARATION    = 5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_CORE_CHAINS   = 8
+export SCAN_APB_CHAIN     = 8
+export SCAN_STRIP_HEIGHT  = 60
+export SCAN_SYNC_FIRST    = (u_sync_\w+|u_rst_\w+)\.stage\[0\]
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export PDN_TM1_WIDTH      = 2.2
+export PDN_TM1_PITCH      = 75.6
+export PDN_MACRO_M5_WIDTH = 2.0
+export PDN_MACRO_M5_PITCH = 15.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export REGION_DENSITY_MAX     = 60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE          = 8
+export CTS_CLUSTER_DIAMETER      = 60
+export CTS_GATE_CLUSTER_SIZE     = 8
+export CTS_GATE_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE          = 100
+
+export SETUP_SLACK_MARGIN        = 0.05
+export HOLD_SLACK_MARGIN         = 0.10
+export TNS_END_PERCENT           = 100
+export SLEW_MARGIN               = 10
+export CAP_MARGIN                = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+export ANTENNA_ITERATIONS   = 5
+export ANTENNA_RATIO_MARGIN = 30
+export DRT_ANTENNA_ROUNDS   = 3
+
+# Plain fill only, since the kit's decap cells can break M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,121 @@
+# ==============================================================================
+# scanrx_func.sdc
+# Functional mode constraints for scanrx
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk_core -period  8.695 [get_ports clk_core]
+create_clock -name clk_apb  -period 20.000 [get_ports clk_apb]
+
+set_clock_uncertainty -setup 0.261 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.600 [get_clocks clk_apb]
+set_clock_uncertainty -hold  0.050 [get_clocks {clk_core clk_apb}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks {clk_core clk_apb}]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Scan enable is low in functional mode: flops take D and clock gates follow
+# their functional enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# Test mode is low in functional mode, so the reset synchronizers are in use.
+set_case_analysis 0 [get_ports test_mode]
+
+# ------------------------------------------------------------------------------
+# Drivers, loads and derates
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, which no load
+# can meet. These pins are held to the top of their load tables (0.064 pF).
+set_max_capacitance 0.064 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "direction == output"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Outside delays count from the mean clock arrival at the registers once the
+# tree is built, so this comes after clocks, case analysis and loads.
+source /opt/signoff/sdc.tcl
+
+set core_outside [at_mean_arrival clk_core]
+set apb_outside  [at_mean_arrival clk_apb]
+
+# West edge, ADC front end
+set adc_inputs  [get_ports {adc_valid adc_sos adc_sos_time* adc_fsc* adc_halo* adc_fl1* adc_fl2*}]
+set adc_outputs [get_ports adc_facet*]
+set_input_delay  {*}$core_outside -max 5.650 $adc_inputs
+set_input_delay  {*}$core_outside -min 0.000 $adc_inputs
+set_output_delay {*}$core_outside -max 5.650 $adc_outputs
+set_output_delay {*}$core_outside -min 0.000 $adc_outputs
+
+# East edge, feature pixels
+set feature_outputs [get_ports {feat_valid feat_data*}]
+set_output_delay {*}$core_outside -max 3.900 $feature_outputs
+set_output_delay {*}$core_outside -min 0.000 $feature_outputs
+
+# North edge, APB
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay  {*}$apb_outside -max 10.000 $apb_inputs
+set_input_delay  {*}$apb_outside -min  0.000 $apb_inputs
+set_output_delay {*}$apb_outside -max 10.000 $apb_outputs
+set_output_delay {*}$apb_outside -min  0.000 $apb_outputs
+
+# South edge, scan chains 0 to 7 on clk_core and chain 8 on clk_apb. The timer
+# keeps the scan data checks of the kit's flops with scan_en = 0, so the scan
+# ports are timed here too, with half a functional period outside.
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set apb_scan_inputs   [get_ports {scan_in[8]}]
+set apb_scan_outputs  [get_ports {scan_out[8]}]
+set_input_delay  {*}$core_outside -max  4.350 $core_scan_inputs
+set_input_delay  {*}$core_outside -min  0.000 $core_scan_inputs
+set_output_delay {*}$core_outside -max  4.350 $core_scan_outputs
+set_output_delay {*}$core_outside -min  0.000 $core_scan_outputs
+set_input_delay  {*}$apb_outside  -max 10.000 $apb_scan_inputs
+set_input_delay  {*}$apb_outside  -min  0.000 $apb_scan_inputs
+set_output_delay {*}$apb_outside  -max 10.000 $apb_scan_outputs
+set_output_delay {*}$apb_outside  -min  0.000 $apb_scan_outputs
+
+# ------------------------------------------------------------------------------
+# Crossings between clk_core and clk_apb
+# ------------------------------------------------------------------------------
+
+# Toggle requests and acknowledges (three-flop synchronizers) cross here with
+# the held address, data and response words that they qualify. A held word
+# must settle before its toggle leaves the synchronizer, so every crossing is
+# bounded at 8.0 ns without latency, below the 8.695 ns clk_core period.
+set_max_delay 8.000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_max_delay 8.000 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
+
+# The clocks have no phase relation, so a hold check across them means
+# nothing. The bound above stays in force.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
+set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# The pin resets are asynchronous. Each reaches its own reset synchronizer and,
+# raw, the two-flop synchronizer that carries it into the other domain. Their
+# wires get the crossing bound of 8.0 ns.
+set_max_delay 8.000 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
+
+# No clock launches the pin resets, so they have no hold check. The bound above
+# stays in force.
+set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]

@@ -1,0 +1,257 @@
+#!/bin/sh
+# ==============================================================================
+# check_port_registers.tcl
+# Clock arrival at port registers and core utilization
+# ==============================================================================
+# The lines below run this file under OpenROAD, with the arguments in the \
+# environment and a time limit. Tcl reads them as part of this comment. \
+[ $# -ge 3 ] || { echo "check_port_registers: FAIL, usage: $0 ODB SDC slow|fast [SPEF]"; exit 2; }
+# \
+limit=${PORT_TIMEOUT:-3600}
+# \
+PORT_ODB=$1 PORT_SDC=$2 PORT_CORNER=$3 PORT_SPEF=${4:-} timeout "$limit" openroad -threads 4 -no_init -no_splash -exit "$0"
+# \
+status=$?
+# \
+[ $status -ne 124 ] || { echo "check_port_registers: FAIL, timed out after $limit s"; exit 1; }
+# \
+[ $status -le 1 ] || echo "check_port_registers: FAIL, openroad exited with $status"
+# \
+[ $status -eq 0 ] && exit 0 || exit 1
+
+# ------------------------------------------------------------------------------
+# Port groups and limits
+# ------------------------------------------------------------------------------
+
+set input_ports  {adc_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
+set output_ports {adc_facet* feat_* apb_prdata* apb_pready apb_pslverr}
+
+# Flops on port paths must sit within 2% of the period or 300 ps of the mean
+# arrival, whichever is wider. Every macro clock pin is shown against 3% or
+# 500 ps but is not judged here.
+set flop_share  0.02
+set flop_floor  0.300
+set macro_share 0.03
+set macro_floor 0.500
+
+proc fail {message} {
+    puts "check_port_registers: FAIL, $message"
+    exit 1
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Clock arrival at a register clock pin in ns, midway between early and late.
+proc arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} { return "" }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc clock_pin {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} { return $pin }
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_clock]} { return $pin }
+    }
+    return ""
+}
+
+proc clock_name {pin} {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} { return "" }
+    return [get_name [lindex $clocks 0]]
+}
+
+if {[catch {
+
+# ------------------------------------------------------------------------------
+# Arguments and views
+# ------------------------------------------------------------------------------
+
+foreach name {PORT_ODB PORT_SDC PORT_CORNER FLOW_HOME} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+set odb_file  $::env(PORT_ODB)
+set sdc_file  $::env(PORT_SDC)
+set corner    $::env(PORT_CORNER)
+set spef_file $::env(PORT_SPEF)
+
+set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+switch -- $corner {
+    slow {
+        set libraries [list sg13g2_stdcell_slow_1p08V_125C.lib \
+                           RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                           RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib]
+    }
+    fast {
+        # The SRAM views of the kit stop at -55 C, the cells at -40 C.
+        set libraries [list sg13g2_stdcell_fast_1p32V_m40C.lib \
+                           RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                           RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]
+    }
+    default { fail "corner must be slow or fast, not '$corner'" }
+}
+
+foreach file [concat [list $odb_file $sdc_file] [lmap name $libraries { file join $lib_dir $name }]] {
+    if {![file readable $file]} { fail "$file is missing" }
+}
+if {$spef_file ne "" && ![file readable $spef_file]} { fail "$spef_file is missing" }
+
+set_thread_count 4
+foreach name $libraries { read_liberty [file join $lib_dir $name] }
+read_db $odb_file
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Clock tree and parasitics
+# ------------------------------------------------------------------------------
+
+# Registers behind fewer than two buffers mean that no tree was built.
+proc buffer_depth {net depth} {
+    set least 1000
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+        if {$cell ne "" && ([get_property [lindex $cell 0] is_buffer] || [get_property [lindex $cell 0] is_inverter])} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && $depth < 20} {
+                    set least [expr {min($least, [buffer_depth [$out getNet] [expr {$depth + 1}]])}]
+                }
+            }
+        } else {
+            return $depth
+        }
+    }
+    return $least
+}
+
+foreach clock {clk_core clk_apb} {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { fail "clock port $clock is missing" }
+    if {[buffer_depth [$port getNet] 0] < 2} { fail "$clock has no clock tree in $odb_file" }
+}
+set ::clock_tree_built 1
+
+if {$spef_file ne ""} {
+    read_spef $spef_file
+    set parasitics "SPEF [file tail $spef_file]"
+} else {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+
+read_sdc $sdc_file
+
+# Loads set by the SDC after the parasitics are timed wrongly until these are
+# read again, so they are read a second time.
+if {$spef_file ne ""} {
+    read_spef $spef_file
+} else {
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# Registers on port paths
+# ------------------------------------------------------------------------------
+
+set port_cells {}
+set inputs [get_ports $input_ports]
+set outputs [get_ports $output_ports]
+if {![llength $inputs] || ![llength $outputs]} { fail "the port groups match no port" }
+foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] { dict set port_cells [get_full_name $cell] $cell }
+foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] { dict set port_cells [get_full_name $cell] $cell }
+
+set registers {}
+foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] $cell }
+
+# Every register of each clock, split into flops and macros
+set clocks {clk_core clk_apb}
+foreach clock $clocks {
+    set all_flops($clock) {}
+    set port_flops($clock) {}
+    set macros($clock) {}
+}
+dict for {name cell} $registers {
+    set pin [clock_pin $cell]
+    if {$pin eq ""} continue
+    set clock [clock_name $pin]
+    if {$clock ni $clocks} continue
+    set time [arrival $pin]
+    if {$time eq ""} { fail "no clock arrival at [get_full_name $pin]" }
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+        lappend macros($clock) [list $name $time]
+        continue
+    }
+    lappend all_flops($clock) $time
+    if {[dict exists $port_cells $name]} { lappend port_flops($clock) [list $name $time] }
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set misses {}
+set summary {}
+puts ""
+puts "Clock arrival at port registers, $corner corner ([lindex $libraries 0], $parasitics)"
+puts ""
+puts [format "%-9s %-6s %7s %8s %7s %8s %8s %9s %9s" clock kind flops mean_ns checked min_ns max_ns offset_ns limit_ns]
+foreach clock $clocks {
+    if {![llength $all_flops($clock)]} { fail "$clock reaches no register" }
+    set period [get_property [get_clocks $clock] period]
+    set average [mean $all_flops($clock)]
+    foreach kind {flop macro} {
+        set rows [expr {$kind eq "flop" ? $port_flops($clock) : $macros($clock)}]
+        set limit [expr {$kind eq "flop" ? max($flop_share * $period, $flop_floor) : max($macro_share * $period, $macro_floor)}]
+        if {![llength $rows]} {
+            if {$kind eq "flop"} { lappend misses "$clock has no register on a port path" }
+            continue
+        }
+        set times [lmap row $rows { lindex $row 1 }]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set offset [expr {max($high - $average, $average - $low)}]
+        puts [format "%-9s %-6s %7d %8.3f %7d %8.3f %8.3f %9.3f %9.3f" $clock $kind [llength $all_flops($clock)] \
+                  $average [llength $rows] $low $high $offset $limit]
+        if {$kind eq "flop"} {
+            lappend summary [format "%s offset %.3f of %.3f ns" $clock $offset $limit]
+            if {$offset > $limit} {
+                set far [lindex [lsort -real -decreasing -index 1 [lmap row $rows { list [lindex $row 0] [expr {abs([lindex $row 1] - $average)}] }]] 0]
+                lappend misses [format "%s port register %s is %.3f ns from the mean (limit %.3f)" $clock {*}$far $limit]
+            }
+        }
+    }
+}
+
+# Core utilization, fill and decap left out
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+if {$core_area <= 0} { fail "the core area is empty" }
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match *fill* [$master getName]] || [string match *decap* [$master getName]]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $cell_area / $core_area}]
+set square_microns [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+puts ""
+puts [format "core utilization %.1f%% (cells and macros %.0f um2, core %.0f um2)" $utilization \
+          [expr {$cell_area / $square_microns}] [expr {$core_area / $square_microns}]]
+puts ""
+lappend summary [format "utilization %.1f%%" $utilization]
+
+if {[llength $misses]} { fail "$corner corner: [join $misses {; }]" }
+puts "check_port_registers: PASS, $corner corner: [join $summary {, }]"
+
+} message]} {
+    fail "[lindex [split $message \n] 0]"
+}
+exit 0
