@@ -470,7 +470,73 @@ inactive. The SRAMs are not scanned.
 6. Floorplan
 ============
 
-(Derived from the first synthesis, section 6.1.)
+6.1 Outline
+-----------
+
+The outline is derived from the synthesized design. The core holds the
+standard-cell area of the synthesized netlist (after scan replacement the
+flops grow, and repair adds buffers, which the starting utilization leaves
+room for) plus the seven macros, at a starting utilization of 53%, in a
+rectangle of 1.5:1. The figures of the synthesis that set the outline are
+given below.
+
+.. table:: Outline derivation
+
+   ============================  ======================
+   Figure                        Value
+   ============================  ======================
+   logic cells (TAPS = 6)        35,998
+   standard-cell area            592,300 um2
+   macro area                    993,800 um2
+   core area at 53%              2,992,700 um2
+   core                          2118.72 x 1413.72 um
+   die                           2141.76 x 1428.84 um
+   ============================  ======================
+
+The die adds 11.52 um at each side and 7.56 um at top and bottom, so the
+core stays on the site and row grid and the die within 0.1% of 1.5:1.
+
+6.2 Regions
+-----------
+
+Data enter in the west, are filtered in the west region, corrected and
+buffered in the middle and leave in the east. The SRAM pins all lie on one
+long edge, so each macro row faces a logic band, and the macros are placed
+in R0 (pins down) and MX (pins up) only.
+
+.. table:: Regions from south to north
+
+   ====================  =========  ==================================================
+   Region                Height     Content
+   ====================  =========  ==================================================
+   south row             191.3 um   slot 0 even (column W) and odd (column E), MX
+   band S                360.5 um   slot 0 and 1 controllers, halo width, ratio
+                                    divider, output stage under the feat_* pins
+   middle pair           382.7 um   slot 1 (R0) below slot 2 (MX), back to back
+   band N                360.5 um   correction at the facet table, slot 2 controller
+   north row             118.8 um   facet table (R0) in column W; column E is logic
+   ====================  =========  ==================================================
+
+Columns W and E are 784.48 um wide and 80 um apart, with column E flush with
+the east edge of the core. The west region takes the rest of the width,
+about 462 um over the full height, and holds the ADC input registers, facet
+timing and the resampler, with the APB slave in the north-west corner. The
+gap between the columns carries a soft placement blockage where it runs
+between macros. Each macro has an 8 um halo, and a further 7.56 um strip at
+each pin edge is kept free in global placement for the hold delay cells of
+the SRAM inputs.
+
+After placement the cell density is 38.8% in the west region, 32.7% in band
+S and 38.1% in band N, below the 60% limit (first placement, recorded in the
+run records).
+
+6.3 Power grid
+--------------
+
+The grid has Metal1 rails, TopMetal1 straps of 2.2 um at a pitch of 75.6 um
+that are also the block's supply pins, and Metal5 straps of 2.0 um at a pitch
+of 15 um over each SRAM, crossing its Metal4 supply pins. TopMetal2 is left
+to the chip. Static IR drop is within 3% per rail.
 
 7. Budgets
 ==========

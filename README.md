@@ -1,0 +1,60 @@
+# Talkeetna-ScanRx
+
+Talkeetna-ScanRx (`scanrx`) is the scanner receiver of an optical nut and
+fruit sorter. It takes four 12-bit ADC channels at 115 MHz, recovers the
+timing of the eight polygon facets, resamples each channel onto 1,024 pixels
+per line with a 32-phase polyphase filter, corrects gain and position per
+facet and bin, keeps the three previous lines in SRAM, measures the halo
+width and the fluorescence ratio, and sends one 64-bit feature pixel per
+pixel position to the ejector classifier. It is hardened as one flat block on
+IHP SG13G2 with seven SRAM macros.
+
+![Placed block](runs/floorplan.png)
+
+## Targets and results
+
+Every figure names the run that gave it. Timing figures before routing rest
+on estimated parasitics.
+
+| Target | Requirement | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | placed WNS -0.222 ns, TNS -1.47 ns (ideal clocks) | placement, `3cafcd1` | open until routed |
+| Hold | positive at the fast corner, 50 ps uncertainty | not yet routed | | open |
+| Throughput | 1 feature pixel per 2 valid cycles | 2.000 valid cycles per pixel | bench run workload, `c7461d4` | closed |
+| Latency | at most 24 cycles | 17 cycles | bench run workload, `c7461d4` | closed |
+| Logic cells | about 31,000 (TAPS 6 to 10) | 35,998 at TAPS = 6 (9,524 ABC buffers and 2 ties aside) | synthesis, `3cafcd1` | nearest accepted TAPS |
+| Outline | 1.5:1, 53% starting utilization | core 2118.72 x 1413.72 um, 52.95% at the floorplan | floorplan, `3cafcd1` | set; frozen at RTL freeze |
+| Static IR drop | within 3% per rail | not yet measured | | open |
+| Testbench | self-checking, bit-exact against the model | 8 of 8 runs pass | signoff bench, `c7461d4` | closed |
+| Coverage | 90% lines and branches | passes (3 of 3 items) | signoff coverage | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | signoff mutants | open |
+| Sign-off | SIGNOFF PASS | not yet run on a routed block | | open |
+
+The block is not signed off.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only SIGNOFF PASS counts. It also needs OpenROAD, OpenROAD-flow-scripts
+(`$FLOW_HOME`), Yosys with its built-in slang front end, Verilator, Icarus
+Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`), all installed on the
+build machine, and Python 3 with its standard library.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | test command: model tests, generated files current, signoff lock, design, bench, coverage and mutants, flow through placement, floorplan and scan targets, early constraint check |
+| `make place` | synthesis and the block's own stages through placement |
+| `python3 model/gen_cases.py` | writes the testbench cases from the model |
+
+Build outputs go to `build/`, which is best made a link to a cache folder.
+
+## Documents
+
+- `doc/spec.rst`: the block specification, with floorplan and clocking
+- `doc/interface.rst`: ports, registers and outcomes where requests meet
+- `doc/design_review.rst`: review findings and the tests that close them
+- `doc/testbench.rst`: the testbench runs
+- `doc/integration.rst`: notes for chip integration
+- `runs/`: run records and the run table
