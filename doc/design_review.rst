@@ -14,6 +14,11 @@ The plan was reviewed against "Talkeetna-ScanRx: requirements" by readers
 who worked concrete cases through it. Each finding below has its failing
 case, its severity, the fix that the specification adopted and the test or
 run that covers it. A finding stays open until that test or run has passed.
+The bench runs named here passed in signoff at commit ``c7461d4``. DR-7
+waits for the scan shift simulation on the stitched netlist, DR-9 and DR-10
+for global routing and its timing, and DR-11 for the insertion delay at the
+port registers after the clock tree. R2-1 is also judged by the crossings
+check of the full sign-off run, which has not run yet.
 Findings R2-1 to R2-6 came from a second reading of the plan.
 
 .. table:: Review findings
@@ -21,26 +26,26 @@ Findings R2-1 to R2-6 came from a second reading of the plan.
    ======  ==========================================  ========  ==========================================  ======================  ======
    Id      Failing case                                Severity  Fix                                         Covered by              Status
    ======  ==========================================  ========  ==========================================  ======================  ======
-   DR-1    A strobe taken from the carry alone lets a  serious   line-active flag cleared after pixel 1023;  bench run lines         open
+   DR-1    A strobe taken from the carry alone lets a  serious   line-active flag cleared after pixel 1023;  bench run lines         closed
            line run past 1,024 pixels (x_raw wraps)              early, late, missing and doubled starts of
            when the next start of scan is late                   scan defined (spec 2.2)
-   DR-2    Phase taken from the top fraction bits      serious   phase = floor(32 x f x spp) at S2 from the  bench run lines (case   open
+   DR-2    Phase taken from the top fraction bits      serious   phase = floor(32 x f x spp) at S2 from the  bench run lines (case   closed
            gives phase 9 where 19 is right, and never            facet's period (spec 2.3)                   phase, all 32 phases)
            uses phases 16 to 31
-   DR-3    Revisit and stale words decided from the    serious   revisit decided when x_c is formed; the     bench run pixels (case  open
+   DR-3    Revisit and stale words decided from the    serious   revisit decided when x_c is formed; the     bench run pixels (case  closed
            SRAM tag depend on queue timing; 2-bit                highest x_c of the line is kept; tag is the revisit)
            tags alias                                            full line number (spec 2.5, 2.6)
-   DR-4    Shared table-word and slot registers give   serious   every pixel reads its own table word;      bench run pixels (case  open
+   DR-4    Shared table-word and slot registers give   serious   every pixel reads its own table word;      bench run pixels (case  closed
            the last pixels of a bin the next bin's               line number and slot are counted at each    bins)
            gains and send late writes to a new slot              stage from the first bits (spec 3.2)
-   DR-5    floor(256 x 1 / 1) = 256 does not fit 8     serious   ratio = min(255, ...) and 0 for F1 + F2 =  bench run values; unit  open
+   DR-5    floor(256 x 1 / 1) = 256 does not fit 8     serious   ratio = min(255, ...) and 0 for F1 + F2 =  bench run values; unit  closed
            bits, and 0/0 is undefined                            0 (spec 2.8)                                test of all input pairs
-   DR-6    A one-sided reset of the toggles loses or   serious   both halves cleared by either reset, the    bench runs reset_core,  open
+   DR-6    A one-sided reset of the toggles loses or   serious   both halves cleared by either reset, the    bench runs reset_core,  closed
            replays an access                                     other side's reset synchronized and used    reset_apb
                                                                  as a synchronous clear (spec 5.1)
    DR-7    Scanned reset synchronizers clear the       serious   reset_sync bypassed in test mode, resets    scan shift simulation   open
            chains during shift                                   held inactive in shift
-   DR-8    Cell area was 50% low, so the west region   serious   outline from the first synthesis at 53%     first synthesis, CI     open
+   DR-8    Cell area was 50% low, so the west region   serious   outline from the first synthesis at 53%     first synthesis, CI     closed
            could not hold the resampler                          utilization; TAPS set from the cell count   placement
    DR-9    Too few tracks between the bands for        serious   15-bit words (now 44 bits, compared at the  global route, crossing  open
            64-bit words                                          slot), each slot controller at its banks,   net count
@@ -49,21 +54,21 @@ Findings R2-1 to R2-6 came from a second reading of the plan.
            bands leaves under 1 ns                               S12                                         S10 to S12
    DR-11   Clock, reset and test pins behind a macro   minor     those pins on the west region's part of    CI pin-side check,      open
            far from the registers                                the south edge                              insertion delay
-   R2-1    A reset of one domain clears bridge flops   serious   the other domain's reset is synchronized    bench runs reset_core,  open
+   R2-1    A reset of one domain clears bridge flops   serious   the other domain's reset is synchronized    bench runs reset_core,  closed
            of the running domain asynchronously, so              and used as a synchronous clear; toggles    reset_apb; crossings
            an SRAM write enable can change inside its            one stage longer than that reset; hold
            setup window                                          registers without reset (spec 5.1)
-   R2-2    With a gap in adc_valid after the strobe    serious   delay line of TAPS + 1 and a shift flag     bench run pixels (case  open
+   R2-2    With a gap in adc_valid after the strobe    serious   delay line of TAPS + 1 and a shift flag     bench run pixels (case  closed
            sample, the window moves by one sample                that selects the window ending at the       window)
                                                                  strobe sample (spec 3.1)
-   R2-3    An early start of scan needs three table    serious   every pixel reads its own table word at S7  bench run pixels (case  open
+   R2-3    An early start of scan needs three table    serious   every pixel reads its own table word at S7  bench run pixels (case  closed
            words at once where two registers exist               (spec 2.5, 4.3)                             bins)
-   R2-4    A 64-bit table word written in two 32-bit   serious   TABLE_LO goes to a staging register and     bench run apb (case     open
+   R2-4    A 64-bit table word written in two 32-bit   serious   TABLE_LO goes to a staging register and     bench run apb (case     closed
            halves exposes a gain that is neither old             TABLE_HI writes the whole word at once      table_live)
            nor new                                               (interface 3)
-   R2-5    The 64-bit feature record had no field map  serious   field map fixed in spec 2.9 with x_c,       every bench run, since  open
+   R2-5    The 64-bit feature record had no field map  serious   field map fixed in spec 2.9 with x_c,       every bench run, since  closed
            and its natural fields exceed 64 bits                 facet, first bit and line number; to be     each compares all 64
                                                                  confirmed by the chip owner at hand-off     bits
-   R2-6    After a run of short lines, words 24 lines  serious   the stored tag is the 32-bit line number;   bench run pixels (case  open
+   R2-6    After a run of short lines, words 24 lines  serious   the stored tag is the 32-bit line number;   bench run pixels (case  closed
            old pass a 3-bit tag check                            a false match needs 2^32 lines              tags)
    ======  ==========================================  ========  ==========================================  ======================  ======
