@@ -98,9 +98,10 @@ findings".
                         access (section 5)                                     spec 4.4, 5.2
    +test=reset_apb      rst_apb_n in mid-traffic and at every cycle of an      DR-6, R2-1, interface 4, 5;
                         access (section 5)                                     spec 5.2
-   +test=reset_both     both resets from a random state, together and          interface 5, spec 5.2
+   +test=reset_both     both resets from a random state, together and          interface 4, 5; spec 5.2
                         overlapping in each order, each followed by case
-                        window (``+seed=N``)
+                        window (``+seed=N``), then releases of rst_core_n
+                        0 to 100 ns after rst_apb_n (section 5)
    ===================  =====================================================  ===========================
 
 Every run also applies the following checks at every cycle, from the first
@@ -135,10 +136,18 @@ line. Each filter phase sums to 1024, so the filtered value equals
 the sample and every field follows from the table word of the pixel's facet
 and bin. The table gives each bin its own gains, halo gains of 0.5 and 1.0
 put a bin below or above the reset threshold, and gains of 0 and 3.999
-reach the ratio and saturation limits. Bins 0 to 30 have an offset of 23 and
-bin 31 an offset of -1000, so every line ends at x_c 23, with a clamp at
-x_c 0 and revisits in its last bin, and the next line starts at x_c 23. The
-loop shift G is set to 6.
+reach the ratio and saturation limits. Bin 31 of each facet clamps at x_c 0
+and then revisits the positions up to the line end of its facet, and bins 0
+to 30 of the next facet start at that line end. The first pixel of a line
+therefore reads the word of the last pixel of the line before. The line
+ends are given in the following table. The loop shift G is set to 6.
+
+.. table:: Line end of each facet
+
+   =====================  ==  ==  ==  ==  ==  ==  ==  ==
+   Facet                  0   1   2   3   4   5   6   7
+   Line end (x_c)         21  22  23  19  20  21  22  23
+   =====================  ==  ==  ==  ==  ==  ==  ==  ==
 
 The eight lines of the case are given in the following table.
 
@@ -151,30 +160,40 @@ The eight lines of the case are given in the following table.
                                 count), a missed start 3072 samples in (missed count)
    1     7      3632            the facet after a missed start, no period update after a missed
                                 start, sub-sample time 8
-   2     0      5679            start one sample after the last strobe of line 1, period update
-                                of facet 7 by floor(-176 / 64) = -3, sub-sample time 3
-   3     1      7727            start two samples after the last strobe of line 2
-   4     2      9774            as line 2, for the next slot
+   2     0      5680            start two samples after the last strobe of line 1, period update
+                                of facet 7 by floor(80 / 64) = 1, sub-sample time 3
+   3     1      7727            start one sample after the last strobe of line 2
+   4     2      9775            as line 2, for the next slot
    5     3      11822           as line 3, for the next slot
-   6     4      13869           as line 2, for the next slot
+   6     4      13870           as line 2, for the next slot
    7     5      15917           as line 3, for the next slot
    ====  =====  ==============  ===============================================================
 
 A line that starts one sample after the last strobe reads the word that the
 pixel one stage ahead is still writing, and one that starts two samples
-after reads the word of the pixel two stages ahead (block specification,
-section 4.2). Each of the three slots meets both. Every facet's line ends
-with one more bin above the threshold than the line before, so only the
-newest word gives the expected width. FACET, STATUS and LINE_COUNT are read
-between the lines, every PERIOD and INCREMENT at the end, and a STATUS write
-must then clear both counts. From line 1 on, every 97 samples two table
-words are read and a third is written again with its own value, so that
-table accesses meet the pixels' table reads at every phase.
+after reads the word of the pixel two stages ahead, which waits in its bank
+queue (block specification, section 4.2). Each of the three slots meets
+both. Because the line ends differ, the lines leave different numbers of
+words in each bank, and the word read from a queue stands at a different
+place in it at each of lines 2, 4 and 6. Every facet's line ends with one more bin
+above the threshold than the line before, so only the newest word gives the
+expected width.
+
+FACET, STATUS and LINE_COUNT are read between the lines. From line 2 on,
+600 samples after each start, PERIOD of the facet of the line before is
+read, which checks its loop update, and is then written with a new value
+and read back. No later line of the case has that facet. Every PERIOD and
+INCREMENT is read at the end, and a STATUS write must then clear both
+counts. From line 1 on, every 97 samples two table words are read and a
+third is written again with its own value, so that table accesses meet the
+pixels' table reads at every phase.
 
 Run apb also times the increment. PERIOD is written for all eight facets
-back to back, and PERIOD[2] four more times with gaps of 0 to 24 clk_apb
-cycles, so that writes arrive while an increment is being computed. Each
-INCREMENT read starts 64 clk_core cycles after the last write has
+back to back, in eight bursts that each start one facet later than the one
+before, so that every facet is once the first, once the second and so on of
+a burst. PERIOD[2] is then written four more times with gaps of 0 to 24
+clk_apb cycles, so that writes arrive while an increment is being computed.
+Each INCREMENT read starts 64 clk_core cycles after the last write has
 completed, newest facet first, so the core takes it at least 64 cycles
 after the write that it checks (interface section 3). At the end of the
 bench-built case, PERIOD is also written for the facet of the last period
@@ -221,7 +240,18 @@ The outcomes that the reset runs require are listed in the following table.
                                                 window matches exactly
    rst_apb_n released 60 ns before rst_core_n   an access in the first clk_apb cycle after the release
                                                 of rst_apb_n ends with ``apb_pslverr`` = 1
+   rst_apb_n released 0 to 100 ns before        a THRESHOLD write in the first clk_apb cycle after the
+   rst_core_n, in steps of 2 ns                 release of rst_apb_n gets a response. If it ends with
+                                                ``apb_pslverr`` = 1, THRESHOLD then reads its reset
+                                                value, and if it ends normally, the written value
    ===========================================  =========================================================
+
+In the last case the write meets the core in reset at every step past zero,
+but the APB logic is itself still in reset, so both the row of interface
+section 4 on an access during ``rst_core_n`` and the one on an access in the
+first clk_apb cycle after ``rst_apb_n`` rises apply to it. The interface does
+not say which one holds, so either end is accepted as long as THRESHOLD
+agrees with it.
 
 6. Figures
 ==========

@@ -31,14 +31,16 @@ module apb_slave (
     logic core_running;
     logic ack_seen;
 
-    // The core is taken as running until its reset pin is seen low. An access
-    // in the first cycle after an APB reset then completes normally.
+    // The core reset synchronizer keeps sampling through an APB reset.
+    // Cleared to "running" by it, it let an access that started right after
+    // rst_apb_n rose, while rst_core_n was still low, reach the core once the
+    // core left reset and still answer with an error.
     sync_2ff #(
         .STAGES      (2),
         .RESET_VALUE (1'b1)
     ) u_sync_core_reset (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (rst_core_n),
         .q     (core_running)
     );
