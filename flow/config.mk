@@ -36,6 +36,8 @@ export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_512)_slow_1p08V_125C.li
                               $(PLATFORM_DIR)/lib/$(SRAM_256)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM_512)_fast_1p32V_m55C.lib \
                               $(PLATFORM_DIR)/lib/$(SRAM_256)_fast_1p32V_m55C.lib
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(SRAM_512).gds \
+                              $(PLATFORM_DIR)/gds/$(SRAM_256).gds
 export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM_512)_typ_1p20V_25C.lib \
                               $(PLATFORM_DIR)/lib/$(SRAM_256)_typ_1p20V_25C.lib
 export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
@@ -69,6 +71,11 @@ export NUM_CORES          = 8
 # core on the site and row grid.
 export CORE_UTILIZATION  = 53
 export CORE_ASPECT_RATIO = 1.5
+
+# Outline frozen with the RTL, from the synthesis of the frozen RTL at 53%
+# and 1.5:1 (specification, section 6.1). It never grows.
+export CORE_WIDTH        = 2118.72
+export CORE_HEIGHT       = 1413.72
 export CORE_MARGIN_X     = 11.52
 export CORE_MARGIN_Y     = 7.56
 
@@ -133,6 +140,12 @@ export MAX_ROUTING_LAYER = Metal5
 export ANTENNA_ITERATIONS   = 5
 export ANTENNA_RATIO_MARGIN = 30
 export DRT_ANTENNA_ROUNDS   = 3
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+
+export ECO_HOLD_MARGIN = 0.05
 
 # Plain fill only, since the kit's decap cells can break M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -90,6 +90,22 @@ set aspect $::env(CORE_ASPECT_RATIO)
 set core_area [expr { ($cell_area + $macro_area) / $utilization }]
 set core_width [expr { round(sqrt($core_area * $aspect) / $site_width) * $site_width }]
 set core_height [expr { round($core_width / $aspect / $row_height) * $row_height }]
+
+# The outline is frozen with the RTL. The derivation is still printed, and a
+# netlist that no longer fits the frozen core at the starting utilization
+# stops here instead of growing the block.
+if { [info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne "" } {
+  set derived_width $core_width
+  set derived_height $core_height
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+  puts [format "  %-28s %12.2f x %.2f um" "derived core" $derived_width $derived_height]
+  puts [format "  %-28s %12.2f x %.2f um" "frozen core" $core_width $core_height]
+  set frozen_utilization [expr { 100 * ($cell_area + $macro_area) / ($core_width * $core_height) }]
+  if { $frozen_utilization > $::env(CORE_UTILIZATION) + 1.0 } {
+    error [format "frozen core would start at %.2f%% utilization" $frozen_utilization]
+  }
+}
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set die_width [expr { $core_width + 2 * $margin_x }]
