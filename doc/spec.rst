@@ -36,6 +36,10 @@ The block has two asynchronous clocks and two modes.
    shift         scan_en = 1, test_mode = 1, both clocks at 40 ns
    ============  ==========================================================
 
+The RTL is frozen at commit ``b1fd885`` with the outline of section 6.1.
+Every later RTL change needs a reason from a report, a review or a failing
+test, stated with the change, and the outline never grows.
+
 The ports, the register map and every outcome that can be observed at them
 are given in "Talkeetna-ScanRx interface". This document gives the function,
 the pipeline, the memories, the floorplan and the budgets. The reference

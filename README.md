@@ -30,6 +30,10 @@ on estimated parasitics.
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | signoff mutants | open |
 | Sign-off | SIGNOFF PASS | not yet run on a routed block | | open |
 
+The RTL is frozen at commit `b1fd885`, and the outline with it: core
+2118.72 x 1413.72 um, die 2141.76 x 1428.84 um. Later RTL changes need a
+reason from a report, a review or a failing test.
+
 The block is not signed off.
 
 ## Tools
