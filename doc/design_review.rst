@@ -14,8 +14,8 @@ The plan was reviewed against "Talkeetna-ScanRx: requirements" by readers
 who worked concrete cases through it. Each finding below has its failing
 case, its severity, the fix that the specification adopted and the test or
 run that covers it. A finding stays open until that test or run has passed.
-The bench runs named here passed in signoff at commit ``c7461d4``. DR-7
-waits for the scan shift simulation on the stitched netlist, DR-9 and DR-10
+The bench runs named here passed in signoff at commit ``c7461d4``. DR-7 is closed by the scan shift simulation
+of the stitched netlist of placement place-4. DR-9 and DR-10
 for global routing and its timing, and DR-11 for the insertion delay at the
 port registers after the clock tree. R2-1 is also judged by the crossings
 check of the full sign-off run, which has not run yet.
@@ -43,7 +43,7 @@ Findings R2-1 to R2-6 came from a second reading of the plan.
    DR-6    A one-sided reset of the toggles loses or   serious   both halves cleared by either reset, the    bench runs reset_core,  closed
            replays an access                                     other side's reset synchronized and used    reset_apb
                                                                  as a synchronous clear (spec 5.1)
-   DR-7    Scanned reset synchronizers clear the       serious   reset_sync bypassed in test mode, resets    scan shift simulation   open
+   DR-7    Scanned reset synchronizers clear the       serious   reset_sync bypassed in test mode, resets    scan shift simulation   closed
            chains during shift                                   held inactive in shift
    DR-8    Cell area was 50% low, so the west region   serious   outline from the first synthesis at 53%     first synthesis, CI     closed
            could not hold the resampler                          utilization; TAPS set from the cell count   placement

@@ -18,16 +18,17 @@ on estimated parasitics.
 
 | Target | Requirement | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | placed WNS -0.222 ns, TNS -1.47 ns (ideal clocks) | placement, `3cafcd1` | open until routed |
+| Core clock | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty | placed WNS -0.132 ns, TNS -3.11 ns (ideal clocks, estimated wires) | place-4, `b1fd885` | open until routed |
 | Hold | positive at the fast corner, 50 ps uncertainty | not yet routed | | open |
 | Throughput | 1 feature pixel per 2 valid cycles | 2.000 valid cycles per pixel | bench run workload, `c7461d4` | closed |
 | Latency | at most 24 cycles | 17 cycles | bench run workload, `c7461d4` | closed |
-| Logic cells | about 31,000 (TAPS 6 to 10) | 35,998 at TAPS = 6 (9,524 ABC buffers and 2 ties aside) | synthesis, `3cafcd1` | nearest accepted TAPS |
+| Logic cells | about 31,000 (TAPS 6 to 10) | 35,998 at TAPS = 6 (ABC buffers and ties aside) | synthesis, `3cafcd1` | nearest accepted TAPS |
 | Outline | 1.5:1, 53% starting utilization | core 2118.72 x 1413.72 um, 52.95% at the floorplan | floorplan, `3cafcd1` | set; frozen at RTL freeze |
 | Static IR drop | within 3% per rail | not yet measured | | open |
 | Testbench | self-checking, bit-exact against the model | 8 of 8 runs pass | signoff bench, `c7461d4` | closed |
-| Coverage | 90% lines and branches | passes (3 of 3 items) | signoff coverage | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | signoff mutants | open |
+| Coverage | 90% lines and branches | passes (3 of 3 items) | signoff coverage, CI at `c7461d4` | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff mutants, `b1fd885` | closed |
+| Scan shift | every chain shifts walking zero and 0011 | 9 chains, 21,156 bits as sent | place-4 netlist, `b1fd885` | closed |
 | Sign-off | SIGNOFF PASS | not yet run on a routed block | | open |
 
 The RTL is frozen at commit `b1fd885`, and the outline with it: core
