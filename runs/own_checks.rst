@@ -1,0 +1,40 @@
+.. ===========================================================================
+.. own_checks.rst
+.. The project's own checks and how each was seen to fail
+.. ===========================================================================
+
+==========================
+Own checks seen to fail
+==========================
+
+1. Checks
+=========
+
+The project's own checks cover only what the signoff command does not
+measure. Each was run once on a bad input and failed, as listed below. A
+missing tool, file or report section, an unparsed line or a time-out fails
+every one of them.
+
+.. table:: Own checks and their failing inputs
+
+   ================================  ==============================================  ==========================================
+   Check                             Bad input                                       Outcome
+   ================================  ==============================================  ==========================================
+   scripts/check_floorplan.tcl       placed database with one macro turned to R90    5 items failed, exit 1
+                                     and feat_valid moved to the north edge
+   flow check of unconstrained       functional SDC without the bound on the reset   stage stopped, both synchronizer inputs
+   endpoints (settings.tcl)          ports                                           listed
+   generated files current           one line appended to a case file               diff shown, step failed
+   (scripts/ci.sh)
+   scripts/report_enable_broadcast   unrepaired scratch placement; a netlist with    negative slack (-0.252 ns) failed; no
+   .tcl                              other register names; a bad corner name;        channel found failed; each failed with
+                                     missing SDC or SPEF; a 3 s time limit           its own message
+   scripts/check_port_registers.tcl  scratch clock tree with 0.446 ns port skew;     failed against 0.300 ns; failed on the
+                                     a database without a tree                       missing tree
+   scripts/check_topmetal2.py        test GDS with a wide TopMetal2 line 3 um from   spacing failure; any shape failed in the
+                                     another over 100 um; a corrupt GDS              default mode; read error failed
+   scripts/xcheck_sim.sh             RTL copy with adc_facet lacking its reset; a    X seen on adc_facet; build and time-out
+                                     syntax error; a 1 s limit                       failures
+   scripts/scan_shift_sim.sh         netlist with one flop's SCE tied low; SCD       352 bits wrong; chain not traceable
+                                     left open
+   ================================  ==============================================  ==========================================
