@@ -51,8 +51,9 @@ COMMON = $(SCANRX_ROOT)/flow/config.mk $(SCANRX_ROOT)/flow/flow.mk \
          $(SRAM_VIEWS)
 
 .PHONY: synth floorplan scan_replace pdn global_place scan_stitch place \
-        check_floorplan floorplan_image route_probe cts route finish gds views \
-        do-synth clean_flow
+        check_floorplan floorplan_image layout_image route_probe cts \
+        global_route route eco gds views finish signoff do-synth do-eco \
+        do-views clean_flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -134,13 +135,110 @@ route_probe: place
 floorplan_image: place
 	QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD) $(FLOW_SCRIPTS)/floorplan_image.tcl
 
+layout_image: eco
+	QT_QPA_PLATFORM=offscreen timeout 10m $(OPENROAD) $(FLOW_SCRIPTS)/layout_image.tcl
+
 # ----------------------------------------------------------------------------
-# Later stages
+# Clock tree and routing
 # ----------------------------------------------------------------------------
 
-cts route finish gds views:
-	@echo "$@: stage not written yet" >&2
-	@exit 1
+cts: place
+	$(RUN_STAGE) 8_cts $(BUILD_DIR)/8_cts.odb \
+	  $(BUILD_DIR)/7_place.odb $(COMMON) $(FLOW_SCRIPTS)/cts.tcl \
+	  -- $(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl
+
+global_route: cts
+	$(RUN_STAGE) 9_global_route $(BUILD_DIR)/9_global_route.odb \
+	  $(BUILD_DIR)/8_cts.odb $(COMMON) $(FLOW_SCRIPTS)/fastroute.tcl \
+	  $(FLOW_SCRIPTS)/wire_rc.tcl $(FLOW_SCRIPTS)/global_route.tcl \
+	  -- $(OPENROAD) $(FLOW_SCRIPTS)/global_route.tcl
+
+route: global_route
+	$(RUN_STAGE) 10_route $(BUILD_DIR)/10_route.odb \
+	  $(BUILD_DIR)/9_global_route.odb $(COMMON) $(FLOW_SCRIPTS)/route.tcl \
+	  -- $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+
+# The ECO reads its own extraction of the routed database. A round on
+# sign-off's parasitics of that same database names them instead:
+#   make eco ECO_SPEF_SLOW=... ECO_SPEF_FAST=...
+ECO_DIR        = $(BUILD_DIR)/eco
+ECO_SPEF_SLOW ?= $(ECO_DIR)/10_route_slow.spef
+ECO_SPEF_FAST ?= $(ECO_DIR)/10_route_fast.spef
+
+eco: route
+	$(RUN_STAGE) 11_final $(BUILD_DIR)/11_final.odb \
+	  $(BUILD_DIR)/10_route.odb $(COMMON) $(FLOW_SCRIPTS)/fastroute.tcl \
+	  $(FLOW_SCRIPTS)/wire_rc.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl \
+	  -- $(SUBMAKE) -f $(SCANRX_ROOT)/flow/flow.mk do-eco
+
+do-eco:
+	mkdir -p $(ECO_DIR)
+	EXTRACT_DB=$(BUILD_DIR)/10_route.odb EXTRACT_STEM=$(ECO_DIR)/10_route \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl
+	ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl
+
+# ----------------------------------------------------------------------------
+# GDS and hand-off views
+# ----------------------------------------------------------------------------
+
+export FINAL_DB      = $(BUILD_DIR)/11_final.odb
+export FINAL_DEF     = $(BUILD_DIR)/11_final.def
+export FINAL_NETLIST = $(BUILD_DIR)/11_final.v
+export FINAL_GDS     = $(BUILD_DIR)/11_final.gds
+export VIEWS_DIR     = $(BUILD_DIR)/views
+
+gds: eco
+	$(RUN_STAGE) 12_gds $(FINAL_GDS) \
+	  $(FINAL_DEF) $(COMMON) $(KLAYOUT_TECH_FILE) $(FLOW_SCRIPTS)/stream_gds.sh \
+	  $(FLOW_SCRIPTS)/gds_pins.py \
+	  -- $(FLOW_SCRIPTS)/stream_gds.sh
+
+# Liberty views are written in a session per corner, because with both
+# corners loaded the fast view would take the slow clock-to-output times.
+views: eco
+	$(RUN_STAGE) 13_views $(VIEWS_DIR)/scanrx_pins.txt \
+	  $(FINAL_DB) $(COMMON) $(FLOW_SCRIPTS)/extract.tcl \
+	  $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/timing_model.tcl \
+	  -- $(SUBMAKE) -f $(SCANRX_ROOT)/flow/flow.mk do-views
+
+do-views:
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	cp $(SCANRX_ROOT)/flow/constraints/scanrx_func.sdc $(SCANRX_ROOT)/flow/constraints/scanrx_shift.sdc $(VIEWS_DIR)
+	EXTRACT_DB=$(FINAL_DB) EXTRACT_STEM=$(VIEWS_DIR)/scanrx \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl
+	VIEW_CORNER=slow $(OPENROAD) $(FLOW_SCRIPTS)/timing_model.tcl
+	VIEW_CORNER=fast $(OPENROAD) $(FLOW_SCRIPTS)/timing_model.tcl
+	$(OPENROAD) $(FLOW_SCRIPTS)/views.tcl
+
+finish: gds views
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every check runs, and the target fails at the end if any of them failed.
+SIGNOFF_OUT = $(SCANRX_ROOT)/build/signoff/scanrx-full
+
+signoff: gds views
+	@cd $(SCANRX_ROOT); failed=""; \
+	signoff run signoff/scanrx.toml -j 8 --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	for corner in slow fast; do \
+	  scripts/report_enable_broadcast.tcl $(FINAL_DB) $(SDC_FILE) $$corner \
+	    $(VIEWS_DIR)/scanrx_$$corner.spef || failed="$$failed report_enable_broadcast:$$corner"; \
+	  scripts/check_port_registers.tcl $(FINAL_DB) $(SDC_FILE) $$corner \
+	    $(VIEWS_DIR)/scanrx_$$corner.spef || failed="$$failed check_port_registers:$$corner"; \
+	done; \
+	scripts/check_topmetal2.py $(FINAL_GDS) || failed="$$failed check_topmetal2"; \
+	scripts/xcheck_sim.sh || failed="$$failed xcheck_sim"; \
+	scripts/scan_shift_sim.sh $(FINAL_NETLIST) || failed="$$failed scan_shift_sim"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
 
 clean_flow:
 	rm -rf $(BUILD_DIR) $(ORFS_WORK)

@@ -8,8 +8,8 @@ design  = "design.json"
 
 [files]
 synth = "build/scanrx/1_synth.v"
-odb   = "build/scanrx/6_final.odb"
-gds   = "build/scanrx/6_final.gds"
+odb   = "build/scanrx/11_final.odb"
+gds   = "build/scanrx/11_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

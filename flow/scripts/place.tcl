@@ -12,11 +12,14 @@ load_stage $::env(BUILD_DIR)/6_scan_stitch.odb
 estimate_parasitics -placement
 report_design_area
 
-# The functional constraints hold scan_en at 0, and repair_design leaves a
-# constant net alone, so the scan enable tree is built with that lifted.
-unset_case_analysis [get_ports scan_en]
+# The functional constraints hold scan_en and test_mode at 0, and
+# buffer_ports and repair_design leave a constant net alone, so both are
+# lifted here. Every switching port then gets its own buffer, which the
+# sign-off run on the routed trial block found missing on 108 ports.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup repair on placed wires, slow corner, before the tree. Sizing here
 # keeps weak gates from hiding the paths that need RTL work.

@@ -102,3 +102,33 @@ proc check_macros { } {
   }
   puts "macros legal: [expr { [llength $boxes] / 2 }]"
 }
+
+# Buffers from setup repair (rebuffer*) that drive or are driven by another
+# one. repair_timing can string dozens of them along one path.
+proc rebuffer_chains { } {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match rebuffer* [$inst getName]] } {
+      continue
+    }
+    set neighbours {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$iterm isSpecial] } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if { [$other getInst] ne $inst } {
+          lappend neighbours [[$other getInst] getName]
+        }
+      }
+    }
+    foreach name $neighbours {
+      if { [string match rebuffer* $name] } {
+        lappend chained [$inst getName]
+        break
+      }
+    }
+  }
+  return $chained
+}

@@ -1,0 +1,237 @@
+# ============================================================================
+# cts.tcl  Clock tree, timing repair and legalization
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/settings.tcl
+load_stage $::env(BUILD_DIR)/7_place.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, balanced
+# apart from the flops. Their clock pins are taken off the net here and hung
+# on the register tree once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set pin [$inst findITerm A_CLK]
+    lappend sram_pins $pin [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds the clock nets too, so it caps the leaf
+# clusters. The tree builder counts the clock gates as macro sinks, and by
+# default clusters them in fours across the whole die (1569 um), which left
+# the flops spread over 0.7 ns. Gate clusters of the leaf size bring the
+# spread down to about 0.5 ns.
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAMs on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM gets a buffer of its own beside the leaf buffer nearest to its
+# clock pin, driven from that leaf buffer's input. The SRAM then sees the
+# arrival of a leaf flop, and no leaf net grows past the fanout limit.
+set max_fanout $::env(CTS_CLUSTER_SIZE)
+set index 0
+foreach {pin net_name} $sram_pins {
+  set box [$pin getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set nearest ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if { ![string match "clkbuf_leaf_*_$net_name" [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $nearest eq "" || $distance < $best_distance } {
+      set nearest $inst
+      set best_distance $distance
+    }
+  }
+  if { $nearest eq "" } {
+    error "no leaf buffer of $net_name for [[$pin getInst] getName]"
+  }
+
+  set parent [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$index"]
+  set leaf [odb::dbNet_create $block "clknet_sram_$index"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $leaf
+  $pin connect $leaf
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+
+  set loads [expr { [llength [$parent getITerms]] - 1 }]
+  if { $loads > $max_fanout } {
+    error "[$parent getName] drives $loads pins after [[$pin getInst] getName] was added"
+  }
+  puts [format "%-44s on %-28s %6.1f um from the pin" [[$pin getInst] getName] \
+    [$parent getName] [expr { double($best_distance) / $dbu }]]
+  incr index
+}
+
+# ----------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# ----------------------------------------------------------------------------
+
+# The tree builder can leave a root net with more loads than the limit
+# (16 on clknet_0_u_feature_out.clk_s16). Its loads are split by position
+# into groups that each get a buffer of the driver's type, so every load
+# stays one level deeper and the branch remains balanced.
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    } elseif { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { [llength $loads] <= $max_fanout || $driver eq "" } {
+    continue
+  }
+  set master [$driver getMaster]
+  set groups [expr { ([llength $loads] + $max_fanout - 1) / $max_fanout }]
+  set size [expr { ([llength $loads] + $groups - 1) / $groups }]
+  set loads [lsort -integer -index 0 $loads]
+  for { set group 0 } { $group < $groups } { incr group } {
+    set buffer [odb::dbInst_create $block $master "clkbuf_split_${group}_[$net getName]"]
+    set branch [odb::dbNet_create $block "clknet_split_${group}_[$net getName]"]
+    $branch setSigType CLOCK
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] ne "SIGNAL" } {
+        continue
+      }
+      if { [$mterm getIoType] eq "INPUT" } {
+        [$buffer getITerm $mterm] connect $net
+      } else {
+        [$buffer getITerm $mterm] connect $branch
+      }
+    }
+    set x_sum 0
+    set y_sum 0
+    set members [lrange $loads [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]]
+    foreach entry $members {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $branch
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    $buffer setLocation [expr { $x_sum / [llength $members] }] [expr { $y_sum / [llength $members] }]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "[$net getName]: [llength $loads] loads split into $groups groups"
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the mean register arrival once the tree is built, so
+# the constraints are read again with propagated clocks.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+file mkdir $::env(BUILD_DIR)/reports
+set report $::env(BUILD_DIR)/reports/8_cts.txt
+file delete $report
+foreach command {
+  {report_clock_skew -digits 3}
+  {report_tns -digits 3}
+  {report_wns -digits 3}
+  {report_worst_slack -max -digits 3}
+  {report_worst_slack -min -digits 3}
+} {
+  tee -append -file $report $command
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -repair_tns $::env(TNS_END_PERCENT) -verbose
+
+# Setup repair can string dozens of rebuffer cells in series on one path and
+# then stop there. Such chains are taken out and the path repaired again.
+set chained [rebuffer_chains]
+if { [llength $chained] > 0 } {
+  puts "removing [llength $chained] chained rebuffer cells"
+  remove_buffers {*}$chained
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT) -verbose
+}
+
+# Hold is repaired with scan_en free, so the shift-mode clock-to-output arcs
+# of the scan flops (conditioned on SCE) are covered as well.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+check_macros
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_unconstrained
+
+estimate_parasitics -placement
+foreach command {
+  {report_design_area}
+  {report_clock_skew -digits 3}
+  {report_tns -digits 3}
+  {report_wns -digits 3}
+  {report_worst_slack -max -digits 3}
+  {report_worst_slack -min -digits 3}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  {report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout}}
+  {report_checks -path_delay min -group_path_count 3 -scenes fast}
+} {
+  tee -append -file $report $command
+}
+
+write_db $::env(BUILD_DIR)/8_cts.odb
