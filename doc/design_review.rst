@@ -15,8 +15,10 @@ who worked concrete cases through it. Each finding below has its failing
 case, its severity, the fix that the specification adopted and the test or
 run that covers it. A finding stays open until that test or run has passed.
 The bench runs named here passed in signoff at commit ``c7461d4``. DR-7 is closed by the scan shift simulation
-of the stitched netlist of placement place-4. DR-9 and DR-10
-for global routing and its timing, and DR-11 for the insertion delay at the
+of the stitched netlist of placement place-4. DR-9 is closed by the trial route route-1, which had
+no overflow and routed 151 of the 250 nets across the middle macro pair
+through the gap of 332 vertical tracks. DR-10 waits for global routing and
+its timing on the frozen RTL, and DR-11 for the insertion delay at the
 port registers after the clock tree. R2-1 is also judged by the crossings
 check of the full sign-off run, which has not run yet.
 Findings R2-1 to R2-6 came from a second reading of the plan.
@@ -47,7 +49,7 @@ Findings R2-1 to R2-6 came from a second reading of the plan.
            chains during shift                                   held inactive in shift
    DR-8    Cell area was 50% low, so the west region   serious   outline from the first synthesis at 53%     first synthesis, CI     closed
            could not hold the resampler                          utilization; TAPS set from the cell count   placement
-   DR-9    Too few tracks between the bands for        serious   15-bit words (now 44 bits, compared at the  global route, crossing  open
+   DR-9    Too few tracks between the bands for        serious   15-bit words (now 44 bits, compared at the  global route, crossing  closed
            64-bit words                                          slot), each slot controller at its banks,   net count
                                                                  80 um gap with a soft blockage
    DR-10   F1 + F2 with two quotient bits across the   minor     F1 + F2 registered at S11, divider from     slow-corner timing of   open
