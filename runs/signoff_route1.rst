@@ -19,7 +19,8 @@ the equivalence items on ``u_apb_slave`` fail for that reason alone. The
 run is a trial of the back end and of the checks, not the sign-off of the
 frozen design. Its verdict at the time of writing is given below; drc, ir
 on VDD, rtl, gatesim and mutants were still running when the work was
-committed and have no result here.
+committed and have no result here, except those filled in below once they
+ended.
 
 2. Results
 ==========
@@ -50,7 +51,14 @@ The checks that had finished are listed in the next table.
    macros       pass
    lvs          pass    11 of 11 items
    power        pass    4 of 4 items
-   ir, VSS      -       0.17% (2.09 mV) worst drop
+   ir           pass    VDD 0.23% (2.73 mV), VSS 0.17% (2.09 mV), fed over the
+                        TopMetal1 pins
+   gatesim      fail    15 of 16 items; the final (pre-freeze) netlist fails run
+                        reset_both on the APB synchronizer fixed at the freeze; the
+                        frozen synthesized netlist passes every run
+   rtl          fail    40 registers differ: 39 of ``u_apb_slave`` from the
+                        pre-freeze netlist and ``u_line_buffer.slot_s11``, not yet
+                        explained; 1,618 registers unmatched by name
    slack        fail    setup func slow -1.555 ns, 71 of 11,040 endpoints, 20.5 ns
                         in all; every hold item passed
    electrical   fail    5 pins over slew (3.09 ns against 2.51), 28 pins over

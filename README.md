@@ -26,7 +26,7 @@ on estimated parasitics.
 | Enable and broadcast paths | positive slack, both corners | setup 0.368 ns (valid), 2.094 ns (SRAM enables), 6.155 ns (broadcast), slow corner | place-3 report, `3cafcd1` | open until routed at both corners |
 | Logic cells | about 31,000 (TAPS 6 to 10) | 35,998 at TAPS = 6 (ABC buffers and ties aside) | synthesis, `3cafcd1` | nearest accepted TAPS |
 | Outline | 1.5:1, 53% starting utilization | core 2118.72 x 1413.72 um, 52.95% at the floorplan | floorplan, `b1fd885` | frozen |
-| Static IR drop | within 3% per rail | VSS 0.17% (trial); VDD not finished | route-1 sign-off trial | open |
+| Static IR drop | within 3% per rail | VDD 0.23%, VSS 0.17% (trial, fed over the TopMetal1 pins) | route-1 sign-off trial | open until the frozen RTL is routed |
 | DRC, LVS | no marker; every pin on its net | LVS passed; DRC not finished | route-1 sign-off trial | open |
 | Testbench | self-checking, bit-exact against the model | 8 of 8 runs pass | signoff bench, `b1fd885` | closed |
 | Coverage | 90% lines and branches | passes (3 of 3 items) | CI, `b1fd885` | closed |
