@@ -19,7 +19,8 @@ This note covers what the chip needs to place, connect and time it.
 ========
 
 ``make views`` writes the hand-off views from the final database into
-``build/scanrx/views/``. The views are listed below.
+``build/scanrx/views/``, and ``make gds`` writes the GDS to
+``build/scanrx/11_final.gds``. The views are listed below.
 
 .. table:: Hand-off views
 
@@ -27,15 +28,19 @@ This note covers what the chip needs to place, connect and time it.
    View                  Content
    ====================  =====================================================
    GDS                   full layout, kit cells and SRAMs included
+                         (``11_final.gds``)
    LEF                   abstract with pins on Metal2 to Metal5 and supply
-                         pins on TopMetal1
+                         pins on TopMetal1 (``scanrx.lef``)
    Liberty, slow         1.08 V, 125 C, each corner written in a session of
-                         its own
-   Liberty, fast         1.32 V, -40 C
-   netlist               flat Verilog of the final database
-   SPEF                  one file per corner, extracted with the kit's rules
+                         its own (``scanrx_slow.lib``)
+   Liberty, fast         1.32 V, -40 C (``scanrx_fast.lib``)
+   netlist               flat Verilog of the final database (``scanrx.v``)
+   SPEF                  one file per corner, extracted with the kit's rules,
+                         capacitance scaled by 1.12 (slow) and 0.88 (fast)
+                         (``scanrx_slow.spef``, ``scanrx_fast.spef``)
    SDC                   ``scanrx_func.sdc`` and ``scanrx_shift.sdc``
-   pin order             each pin with its edge, layer and position
+   pin order             each signal pin with its edge, layer and position
+                         in um (``scanrx_pins.txt``)
    ====================  =====================================================
 
 3. Placement and power

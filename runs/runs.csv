@@ -5,4 +5,4 @@ place-3,3cafcd1,placement,-0.222,-1.468,-0.660,0,,1693776,next increment registe
 place-4,b1fd885,placement,-0.132,-3.105,,0,,1693667,frozen RTL and outline; scan shift simulation of the stitched netlist passed (9 chains, 89 to 647 flops)
 cts-1,3952500,clock tree,-0.408,-3.934,0.084,,,1794421,scratch build; 26 rebuffer cells in series left after setup repair
 route-1,3cafcd1,timing ECO,-1.555,-20.5,-0.029,0,0,1800807,scratch build; global route -0.741 ns on the platform's wire parasitics; extracted -2.678 ns before the ECO; Metal5 carries twice the platform's capacitance
-route-2,b1fd885,detailed route (running),-0.612,-44.5,-0.689,0,0,1802508,frozen RTL via make signoff; figures at global route on fitted wire parasitics; router ended with no violation; ECO and sign-off not reached in this session
+route-2,b1fd885,sign-off (stopped in DRC),-0.645,-6.58,0.002,0,2580,1809527,repair at global route on fitted wire parasitics; ECO on the SPEF left 13 setup endpoints; 139 clock pins over 150 ps behind gated trees split by the middle macro pair; M2.b where the middle macro rows abut

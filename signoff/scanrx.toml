@@ -44,6 +44,15 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched in the back end"
 
 # ---------------------------------------------------------------------------
+# Decks
+# ---------------------------------------------------------------------------
+
+# The block has about 49,000 cells, so the kit's extra rules are left out as
+# at a release. On this die they take over two hours.
+[decks]
+extra_rules = false
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 

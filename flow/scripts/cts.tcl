@@ -46,9 +46,10 @@ clock_tree_synthesis \
 # SRAMs on the register tree
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own beside the leaf buffer nearest to its
-# clock pin, driven from that leaf buffer's input. The SRAM then sees the
-# arrival of a leaf flop, and no leaf net grows past the fanout limit.
+# Each SRAM gets a buffer of its own, driven from the input of the leaf
+# buffer of the ungated tree nearest to its clock pin. The SRAM is then
+# clocked at the depth of a leaf flop, and no leaf net grows past the fanout
+# limit. The buffer is moved to the pin with the other leaf buffers below.
 set max_fanout $::env(CTS_CLUSTER_SIZE)
 set index 0
 foreach {pin net_name} $sram_pins {
@@ -149,6 +150,70 @@ foreach net [$block getNets] {
   }
   puts "[$net getName]: [llength $loads] loads split into $groups groups"
 }
+
+# ----------------------------------------------------------------------------
+# Leaf buffers beside their sinks
+# ----------------------------------------------------------------------------
+
+# Branch points of a gated tree whose flops lie on both sides of the middle
+# macro pair fall on the macros, and the tree builder moves those buffers to
+# the nearest row, often on the far side. Routed round the pair, such a leaf
+# net reached 0.5 pF and 834 ps of slew at its flops (typical corner). Every
+# leaf buffer further than CTS_LEAF_REACH from its sinks is moved onto the
+# sink nearest their centre, which leaves the long wire at its input.
+set reach [expr { round($::env(CTS_LEAF_REACH) * $dbu) }]
+set moved 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [$iterm isInputSignal] } {
+      lappend sinks $iterm
+    }
+  }
+  if { $driver eq "" || ![string match clkbuf_* [$driver getName]] || [llength $sinks] == 0 } {
+    continue
+  }
+  set leaf 1
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $sinks {
+    if { [string match clkbuf_* [[$iterm getInst] getName]] } {
+      set leaf 0
+    }
+    set box [$iterm getBBox]
+    incr x_sum [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    incr y_sum [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  if { !$leaf } {
+    continue
+  }
+  set centre_x [expr { $x_sum / [llength $sinks] }]
+  set centre_y [expr { $y_sum / [llength $sinks] }]
+  set target ""
+  foreach iterm $sinks {
+    set box [$iterm getBBox]
+    set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $centre_x)
+                         + abs(([$box yMin] + [$box yMax]) / 2 - $centre_y) }]
+    if { $target eq "" || $distance < $nearest } {
+      set target $box
+      set nearest $distance
+    }
+  }
+  lassign [$driver getLocation] x y
+  set target_x [expr { ([$target xMin] + [$target xMax]) / 2 }]
+  set target_y [expr { ([$target yMin] + [$target yMax]) / 2 }]
+  if { abs($x - $target_x) + abs($y - $target_y) > $reach } {
+    $driver setLocation $target_x $target_y
+    incr moved
+  }
+}
+puts "leaf buffers moved to their sinks: $moved"
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -20,16 +20,6 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 # Violations
 # ----------------------------------------------------------------------------
 
-# The timer gives slack in seconds.
-proc violations { } {
-  set hold_margin [expr { $::env(ECO_HOLD_MARGIN) * 1e-9 }]
-  return [list \
-    setup       [expr { [sta::worst_slack_cmd max] < 0 }] \
-    hold        [expr { [sta::worst_slack_cmd min] < $hold_margin }] \
-    slew        [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count]]
-}
-
 foreach command {
   {report_tns -digits 3}
   {report_wns -digits 3}
@@ -42,7 +32,12 @@ foreach command {
   tee -append -file $report $command
 }
 
-set found [violations]
+# The timer gives slack in seconds.
+set found [list \
+  setup       [expr { [sta::worst_slack_cmd max] < 0 }] \
+  hold        [expr { [sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) * 1e-9 }] \
+  slew        [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count]]
 puts "violations before the ECO: $found"
 set open 0
 foreach {kind count} $found {
@@ -75,8 +70,14 @@ if { $open > 0 } {
   remove_fillers
   global_route -start_incremental
 
+  # The repair works on the fitted routed estimates, which cover new and
+  # rerouted nets alike. Repaired on the SPEF, route-2 met +0.066 ns in the
+  # ECO and -0.645 ns once its result was extracted again.
+  estimate_parasitics -global_routing
+
   repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT) -verbose
 
   # As in the clock tree stage, hold is repaired with scan_en free.
   unset_case_analysis [get_ports scan_en]

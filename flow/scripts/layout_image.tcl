@@ -4,9 +4,8 @@
 
 read_db $::env(FINAL_DB)
 
-# The grid layers and the fill would hide the routing, so they are left out.
+# The TopMetal1 straps would hide the routing, so they are left out.
 save_image -width 700 \
   -display_option {Layers/TopMetal1 false} \
   -display_option {Layers/TopVia1 false} \
-  -display_option {Physical/Fill cells false} \
   $::env(SCANRX_ROOT)/runs/layout.png
