@@ -80,6 +80,10 @@ export CORE_MARGIN_X     = 11.52
 export CORE_MARGIN_Y     = 7.56
 
 export MACRO_COLUMN_GAP  = 80
+# The SRAM layout has Metal2 within 25 nm of its long edges, so the middle
+# pair, mirrored back to back, broke M2.b along both columns where its rows
+# abutted (route-2 sign-off, 2,580 markers). The rows stand this far apart.
+export MACRO_ROW_GAP     = 1.26
 export MACRO_HALO        = 8
 export HOLD_STRIP        = 7.56
 export BAND_S_SHARE      = 0.5
@@ -128,8 +132,12 @@ export CTS_LEAF_REACH            = 100
 export SETUP_SLACK_MARGIN        = 0.05
 export HOLD_SLACK_MARGIN         = 0.10
 export TNS_END_PERCENT           = 100
-export SLEW_MARGIN               = 10
-export CAP_MARGIN                = 10
+# The library allows 2.51 ns of slew at the slow corner. On route-3 the two
+# worst setup paths each crossed a net near 2.1 to 2.3 ns (a nand4_1 and a
+# nor4_2 driving 0.12 to 0.18 pF), which cost about 1.5 ns apiece. Every
+# repair_design aims 40% below the limit.
+export SLEW_MARGIN               = 40
+export CAP_MARGIN                = 20
 
 # ----------------------------------------------------------------------------
 # Routing

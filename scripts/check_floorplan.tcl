@@ -118,7 +118,8 @@ if { [array size macro] == 7 } {
   expect { $east_right == [$core xMax] } "column E flush east" ""
   expect { $south_y == [$core yMin] } "south row flush" ""
   expect { $table_top == [$core yMax] } "facet table flush north" ""
-  expect { $slot2_y == $slot1_top } "middle pair back to back" ""
+  set row_gap [expr { double($slot2_y - $slot1_top) / $dbu }]
+  expect { abs($row_gap - $::env(MACRO_ROW_GAP)) < 0.01 } "middle pair row gap" [format "%.2f um" $row_gap]
   expect { $table_x == $west_x } "facet table in column W" ""
   set bank_width [[$macro(u_line_buffer.u_slot0.u_bank_even.u_macro) getMaster] getWidth]
   set gap [expr { double($east_x - $west_x - $bank_width) / $dbu }]

@@ -75,7 +75,7 @@ if { $open > 0 } {
   # ECO and -0.645 ns once its result was extracted again.
   estimate_parasitics -global_routing
 
-  repair_design -slew_margin 0 -cap_margin 0
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -verbose
 
@@ -83,6 +83,11 @@ if { $open > 0 } {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   set_case_analysis 0 [get_ports scan_en]
+
+  # Setup repair can leave a driver over the fanout limit of 8 (route-3,
+  # before its ECO: ten flop outputs with 9 to 16 loads), so a last design
+  # repair follows the timing repairs.
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
   detailed_placement
   check_placement -verbose

@@ -145,13 +145,14 @@ set bank_height [$bank_master getHeight]
 set table_height [$table_master getHeight]
 set gap [expr { round($::env(MACRO_COLUMN_GAP) * $dbu) }]
 set halo [expr { round($::env(MACRO_HALO) * $dbu) }]
+set row_gap [expr { round($::env(MACRO_ROW_GAP) * $dbu) }]
 
 # Column E and the outer rows sit flush with the core edge, so no sliver of
 # rows is left between a macro and the boundary.
 set column_e [expr { $core_ux - $macro_width }]
 set column_w [expr { $column_e - $gap - $macro_width }]
 set west_edge [expr { $column_w - $halo }]
-set free_height [expr { $core_uy - $core_ly - 3 * $bank_height - $table_height }]
+set free_height [expr { $core_uy - $core_ly - 3 * $bank_height - $table_height - $row_gap }]
 set band_s [expr { round($free_height * $::env(BAND_S_SHARE) / 5) * 5 }]
 set band_n [expr { $free_height - $band_s }]
 
@@ -168,7 +169,7 @@ if { $band_s < $::env(BAND_MIN) * $dbu || $band_n < $::env(BAND_MIN) * $dbu } {
 
 set south_y [expr { $core_ly }]
 set slot1_y [expr { $south_y + $bank_height + $band_s }]
-set slot2_y [expr { $slot1_y + $bank_height }]
+set slot2_y [expr { $slot1_y + $bank_height + $row_gap }]
 set table_y [expr { $core_uy - $table_height }]
 
 # Pins are on the lower edge in R0, so MX turns them up. Their Metal2 pins

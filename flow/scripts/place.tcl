@@ -18,7 +18,7 @@ report_design_area
 # sign-off run on the routed trial block found missing on 108 ports.
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup repair on placed wires, slow corner, before the tree. Sizing here
