@@ -20,8 +20,10 @@ every one of them.
    ================================  ==============================================  ==========================================
    Check                             Bad input                                       Outcome
    ================================  ==============================================  ==========================================
-   scripts/check_floorplan.tcl       placed database with one macro turned to R90    5 items failed, exit 1
-                                     and feat_valid moved to the north edge
+   scripts/check_floorplan.tcl       placed database with one macro turned to R90    5 items failed, exit 1; row gap item
+                                     and feat_valid moved to the north edge; the     failed (1.26 um found), exit 2
+                                     row gap setting at 0 against route-4's
+                                     placement
    flow check of unconstrained       functional SDC without the bound on the reset   stage stopped, both synchronizer inputs
    endpoints (settings.tcl)          ports                                           listed
    generated files current           one line appended to a case file               diff shown, step failed
@@ -33,8 +35,9 @@ every one of them.
                                      a database without a tree                       missing tree
    scripts/check_topmetal2.py        test GDS with a wide TopMetal2 line 3 um from   spacing failure; any shape failed in the
                                      another over 100 um; a corrupt GDS              default mode; read error failed
-   scripts/xcheck_sim.sh             RTL copy with adc_facet lacking its reset; a    X seen on adc_facet; build and time-out
-                                     syntax error; a 1 s limit                       failures
+   scripts/xcheck_sim.sh             RTL copy with line_facet lacking its reset; a   17,688 samples X; build and time-out
+                                     syntax error; a 1 s limit; the DUT include      failures; compile error
+                                     missing
    scripts/scan_shift_sim.sh         netlist with one flop's SCE tied low; SCD       352 bits wrong; chain not traceable
                                      left open
    ================================  ==============================================  ==========================================

@@ -46,7 +46,7 @@ MODELS=(
     "$CELL_DIR/sg13g2_stdcell.v"
     "$CELL_DIR/sg13g2_udp.v"
 )
-for file in "${LIBERTY[@]}" "${MODELS[@]}" "$ROOT/tb/scan_shift_tb.sv"; do
+for file in "${LIBERTY[@]}" "${MODELS[@]}" "$ROOT/tb/scan_shift_tb.sv" "$ROOT/tb/scanrx_dut.svh"; do
     [ -f "$file" ] || fail "$file is missing"
 done
 
@@ -281,7 +281,7 @@ status=$?
 # Compile and run
 # ------------------------------------------------------------------------------
 
-timeout "$LIMIT" iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o "$WORK/scan.vvp" \
+timeout "$LIMIT" iverilog -g2012 -DFUNCTIONAL -I "$ROOT/tb" -s scan_shift_tb -o "$WORK/scan.vvp" \
     "$ROOT/tb/scan_shift_tb.sv" "$WORK/delayed_cells.v" "$WORK/delayed_netlist.v" "${MODELS[@]}" \
     > "$WORK/compile.all.log" 2>&1
 status=$?

@@ -61,7 +61,7 @@ rm -f "$WORK/xcheck.vvp" "$WORK/compile.log" "$WORK/run.log"
 # FUNCTIONAL selects the SRAM models without timing checks. The cell library
 # is compiled whole for its clock gate, and Icarus warns about every specify
 # path it skips, so those lines are kept out of the log.
-timeout "$LIMIT" iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$WORK/xcheck.vvp" "${FILES[@]}" \
+timeout "$LIMIT" iverilog -g2012 -DFUNCTIONAL -I "$ROOT/tb" -s xcheck_tb -o "$WORK/xcheck.vvp" "${FILES[@]}" \
     > "$WORK/compile.all.log" 2>&1
 status=$?
 grep -v "sorry: ifnone with an edge-sensitive path" "$WORK/compile.all.log" > "$WORK/compile.log"
