@@ -128,6 +128,7 @@ export CTS_GATE_CLUSTER_SIZE     = 8
 export CTS_GATE_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE          = 100
 export CTS_LEAF_REACH            = 100
+export CTS_BALANCE_BUFFER        = sg13g2_buf_16
 
 export SETUP_SLACK_MARGIN        = 0.05
 export HOLD_SLACK_MARGIN         = 0.10

@@ -46,10 +46,12 @@ clock_tree_synthesis \
 # SRAMs on the register tree
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own, driven from the input of the leaf
-# buffer of the ungated tree nearest to its clock pin. The SRAM is then
-# clocked at the depth of a leaf flop, and no leaf net grows past the fanout
-# limit. The buffer is moved to the pin with the other leaf buffers below.
+# Each SRAM gets a buffer of its own, driven from the input of the nearest
+# leaf buffer of the clk_core tree that feeds the clock gates, so no leaf net
+# grows past the fanout limit. The SRAMs are then clocked about 1.7 ns ahead
+# of the flops: the read paths, which bind, gain that time, the write paths
+# have it to spare, and their hold needs no delay. The buffer is moved to
+# the pin with the other leaf buffers below.
 set max_fanout $::env(CTS_CLUSTER_SIZE)
 set index 0
 foreach {pin net_name} $sram_pins {
@@ -229,6 +231,125 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Gated trees against the register tree
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the clock gates' inputs with the free flops but
+# not the trees behind them, so each gate's flops land at an arrival of
+# their own: 3.11 to 3.89 ns on route-4's tree against 3.40 ns for the free
+# flops, and the 161 worst setup paths lost 0.67 ns to skew on average.
+# Clock buffers in series ahead of each gate, and at the root of the
+# register tree, bring every group to the latest group's mean arrival.
+proc clock_group { iterm } {
+  set net [$iterm getNet]
+  while { 1 } {
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return free
+    }
+    if { [string match *lgcp* [[$driver getMaster] getName]] } {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc group_means { } {
+  set sum [dict create]
+  set count [dict create]
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set group [clock_group [sta::sta_to_db_pin $pin]]
+    dict incr count $group
+    set time [get_property $pin arrival_max_rise]
+    if { [dict exists $sum $group] } {
+      set time [expr { [dict get $sum $group] + $time }]
+    }
+    dict set sum $group $time
+  }
+  if { ![dict exists $count free] } {
+    error "no free clk_core register found"
+  }
+  set means [dict create]
+  dict for {group total} $sum {
+    dict set means $group [expr { $total / [dict get $count $group] }]
+  }
+  return $means
+}
+
+proc delay_clock_pin { input count } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_BALANCE_BUFFER)]
+  set location [[$input getInst] getLocation]
+  for { set index 0 } { $index < $count } { incr index } {
+    set parent [$input getNet]
+    set serial [llength [$block getInsts]]
+    set buffer [odb::dbInst_create $block $master "clkbuf_balance_$serial"]
+    set net [odb::dbNet_create $block "clknet_balance_$serial"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    $input disconnect
+    $input connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+set roots {}
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_regs_*_clk_core [$inst getName]] } {
+    lappend roots $inst
+  }
+}
+if { [llength $roots] != 1 } {
+  error "expected one register tree root of clk_core, found [llength $roots]"
+}
+set root_input [[lindex $roots 0] findITerm A]
+
+set means [group_means]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "clk_core groups: %d, free flops at %.3f ns, latest group at %.3f ns" \
+  [dict size $means] [dict get $means free] $target]
+
+# One buffer at the root gives the step.
+delay_clock_pin $root_input 1
+global_connect
+estimate_parasitics -placement
+set step [expr { [dict get [group_means] free] - [dict get $means free] }]
+if { $step <= 0.01 } {
+  error "a buffer at the register tree root added [format %.3f $step] ns"
+}
+dict set means free [expr { [dict get $means free] + $step }]
+
+set added 1
+dict for {group mean} $means {
+  set count [expr { round(($target - $mean) / $step) }]
+  if { $count <= 0 } {
+    continue
+  }
+  if { $group eq "free" } {
+    delay_clock_pin $root_input $count
+  } else {
+    delay_clock_pin [[$block findInst $group] findITerm CLK] $count
+  }
+  incr added $count
+}
+global_connect
+estimate_parasitics -placement
+set after [group_means]
+puts [format "balancing buffers: %d of %.3f ns; group means now %.3f to %.3f ns" $added $step \
+  [tcl::mathfunc::min {*}[dict values $after]] [tcl::mathfunc::max {*}[dict values $after]]]
+
+detailed_placement
+estimate_parasitics -placement
+read_constraints $::env(SDC_FILE)
+
 file mkdir $::env(BUILD_DIR)/reports
 set report $::env(BUILD_DIR)/reports/8_cts.txt
 file delete $report
@@ -252,14 +373,17 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
 
 # Setup repair can string dozens of rebuffer cells in series on one path and
-# then stop there. Such chains are taken out and the path repaired again.
+# then stop there. Such chains are taken out and the path repaired again
+# without buffering. Repaired with buffering, the same 182 cells came back,
+# 50 of them in series from u_facet_timing.elapsed to interval_reg (-1.01 ns).
 set chained [rebuffer_chains]
 if { [llength $chained] > 0 } {
   puts "removing [llength $chained] chained rebuffer cells"
   remove_buffers {*}$chained
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -repair_tns $::env(TNS_END_PERCENT) -verbose
+    -repair_tns $::env(TNS_END_PERCENT) -skip_buffering -verbose
 }
+puts "chained rebuffer cells left: [llength [rebuffer_chains]]"
 
 # Hold is repaired with scan_en free, so the shift-mode clock-to-output arcs
 # of the scan flops (conditioned on SCE) are covered as well.
