@@ -7,3 +7,5 @@ cts-1,3952500,clock tree,-0.408,-3.934,0.084,,,1794421,scratch build; 26 rebuffe
 route-1,3cafcd1,timing ECO,-1.555,-20.5,-0.029,0,0,1800807,scratch build; global route -0.741 ns on the platform's wire parasitics; extracted -2.678 ns before the ECO; Metal5 carries twice the platform's capacitance
 route-2,b1fd885,sign-off (stopped in DRC),-0.645,-6.58,0.002,0,2580,1809527,repair at global route on fitted wire parasitics; ECO on the SPEF left 13 setup endpoints; 139 clock pins over 150 ps behind gated trees split by the middle macro pair; M2.b where the middle macro rows abut
 route-3,11c8186,detailed route (ECO stopped),-0.473,-4.409,-0.261,0,0,1804199,leaf buffers moved beside their sinks (86 buffers); extracted worst setup from u_line_buffer.u_slot2.expected_line to u_halo_width.width_s12 through a nand4_1 at 2.1 ns slew; hold at the fast corner; the ECO stopped when the session ended
+route-4,127de2b,clock tree (stopped),-1.008,-5.757,0.065,,,,row gap and slew margin; setup repair after the tree re-strung 50 rebuffer cells in series from u_facet_timing.elapsed to interval_reg; stopped in global route
+route-4b,127de2b with b5e24f7's repair change,clock tree (stopped),-0.753,-27.76,0.065,,,,no rebuffering after chain removal; gated groups at 3.11 to 3.89 ns against 3.40 ns for free flops; 161 worst paths lost 0.67 ns to skew on average; stopped in global route

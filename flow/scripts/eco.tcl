@@ -77,7 +77,7 @@ if { $open > 0 } {
 
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -repair_tns $::env(TNS_END_PERCENT) -skip_buffering -verbose
+    -repair_tns $::env(TNS_END_PERCENT) -skip_buffering -skip_buffer_removal -verbose
 
   # As in the clock tree stage, hold is repaired with scan_en free.
   unset_case_analysis [get_ports scan_en]

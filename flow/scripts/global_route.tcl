@@ -34,11 +34,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # Rebuffering after the tree strung buffers in series (route-3 reached
-# detailed routing with 248 chained rebuffer cells), and remove_buffers
-# inside an incremental global route crashed (signal 11). Long wires are left
-# to repair_design, and timing repair sizes, swaps pins and clones.
+# detailed routing with 248 chained rebuffer cells), and removing buffers
+# inside an incremental global route crashed the router (signal 11 on
+# route-2, GRT-0228 with an edge usage of 65535 on route-5). Long wires are
+# left to repair_design, and timing repair sizes, swaps pins and clones.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -repair_tns $::env(TNS_END_PERCENT) -skip_buffering -verbose
+  -repair_tns $::env(TNS_END_PERCENT) -skip_buffering -skip_buffer_removal -verbose
 
 # Hold is left to the clock tree stage and to the ECO on extracted wires.
 # Repaired here, it spent over 15 minutes at -0.166 ns on one scan input
