@@ -10,17 +10,20 @@ Design review findings
 1. Findings
 ===========
 
-The plan was reviewed against "Talkeetna-ScanRx: requirements" by readers
-who worked concrete cases through it. Each finding below has its failing
+The plan was checked against "Talkeetna-ScanRx: requirements" by working
+concrete cases through it. Each finding below has its failing
 case, its severity, the fix that the specification adopted and the test or
 run that covers it. A finding stays open until that test or run has passed.
-The bench runs named here passed in signoff at commit ``c7461d4``. DR-7 is closed by the scan shift simulation
-of the stitched netlist of placement place-4. DR-9 is closed by the trial route route-1, which had
-no overflow and routed 151 of the 250 nets across the middle macro pair
-through the gap of 332 vertical tracks. DR-10 waits for global routing and
-its timing on the frozen RTL, and DR-11 for the insertion delay at the
-port registers after the clock tree. R2-1 is also judged by the crossings
-check of the full sign-off run, which has not run yet.
+The bench runs named here passed in the route-5 sign-off run. DR-7 is
+closed by the scan shift simulation of the stitched netlist of placement
+place-4. DR-9 is closed by global routing of the frozen RTL (route-5), with
+no overflow and 135 of the 239 nets across the middle macro pair routed
+through the gap of 332 vertical tracks. DR-10 stays open: on route-5 the
+S11 to S12 paths into ``u_halo_width.width_s12`` missed setup by up to
+0.318 ns after routing, with 0.63 ns of clock skew against them. DR-11 is
+closed by the port-register check of route-5: the clk_core port registers
+lie within 0.254 ns of the mean arrival at the slow corner (limit 0.300 ns).
+The crossings check of the route-5 sign-off run passed for R2-1.
 Findings R2-1 to R2-6 came from a second reading of the plan.
 
 .. table:: Review findings
@@ -54,7 +57,7 @@ Findings R2-1 to R2-6 came from a second reading of the plan.
                                                                  80 um gap with a soft blockage
    DR-10   F1 + F2 with two quotient bits across the   minor     F1 + F2 registered at S11, divider from     slow-corner timing of   open
            bands leaves under 1 ns                               S12                                         S10 to S12
-   DR-11   Clock, reset and test pins behind a macro   minor     those pins on the west region's part of    CI pin-side check,      open
+   DR-11   Clock, reset and test pins behind a macro   minor     those pins on the west region's part of    CI pin-side check,      closed
            far from the registers                                the south edge                              insertion delay
    R2-1    A reset of one domain clears bridge flops   serious   the other domain's reset is synchronized    bench runs reset_core,  closed
            of the running domain asynchronously, so              and used as a synchronous clear; toggles    reset_apb; crossings

@@ -64,6 +64,13 @@ test ports sit on the west part of the south edge.
 run while either reset is asserted. Each reset must be held low for at least
 160 ns. The block synchronizes the release of each reset itself.
 
+The clk_core tree is balanced to the latest group of gated flops. Its mean
+insertion delay is 3.53 ns at the slow corner and 1.58 ns at the fast corner
+(route-5, extracted). The SRAMs are clocked from the level that feeds the
+clock gates, 0.61 to 1.50 ns ahead of the mean at the slow corner. The
+port budgets of the SDC count from the mean register arrival, so the chip
+must time the ports with the block's own views rather than an ideal clock.
+
 5. Port timing
 ==============
 

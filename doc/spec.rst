@@ -514,10 +514,10 @@ in R0 (pins down) and MX (pins up) only.
    Region                Height     Content
    ====================  =========  ==================================================
    south row             191.3 um   slot 0 even (column W) and odd (column E), MX
-   band S                359.8 um   slot 0 and 1 controllers, halo width, ratio
+   band S                359.2 um   slot 0 and 1 controllers, halo width, ratio
                                     divider, output stage under the feat_* pins
-   middle pair           383.9 um   slot 1 (R0) below slot 2 (MX), 1.26 um apart
-   band N                359.8 um   correction at the facet table, slot 2 controller
+   middle pair           385.2 um   slot 1 (R0) below slot 2 (MX), 2.52 um apart
+   band N                359.2 um   correction at the facet table, slot 2 controller
    north row             118.8 um   facet table (R0) in column W; column E is logic
    ====================  =========  ==================================================
 
@@ -530,9 +530,10 @@ between macros. Each macro has an 8 um halo, and a further 7.56 um strip at
 each pin edge is kept free in global placement for the hold delay cells of
 the SRAM inputs.
 
-The SRAM layout has Metal2 within 25 nm of its long edges, so two macros
-mirrored back to back would break the Metal2 spacing rule along their common
-edge. The rows of the middle pair therefore stand 1.26 um apart.
+The SRAM layout has Metal2 within 25 nm of its long edges and its n-wells
+reach them, so two macros mirrored back to back would break the Metal2
+spacing and the 1.8 um p-well width between n-wells. The rows of the middle
+pair therefore stand 2.52 um apart.
 
 After placement the cell density is 38.8% in the west region, 32.7% in band
 S and 38.1% in band N, below the 60% limit (first placement, recorded in the

@@ -80,10 +80,11 @@ export CORE_MARGIN_X     = 11.52
 export CORE_MARGIN_Y     = 7.56
 
 export MACRO_COLUMN_GAP  = 80
-# The SRAM layout has Metal2 within 25 nm of its long edges, so the middle
-# pair, mirrored back to back, broke M2.b along both columns where its rows
-# abutted (route-2 sign-off, 2,580 markers). The rows stand this far apart.
-export MACRO_ROW_GAP     = 1.26
+# The middle pair's rows, mirrored back to back, broke M2.b where they
+# abutted (route-2 sign-off, 2,580 markers), and NW.b1 at 1.26 um apart
+# (route-5 sign-off, 520 markers), since the SRAMs' n-wells reach their
+# long edges and need 1.8 um of p-well between them.
+export MACRO_ROW_GAP     = 2.52
 export MACRO_HALO        = 8
 export HOLD_STRIP        = 7.56
 export BAND_S_SHARE      = 0.5

@@ -9,3 +9,4 @@ route-2,b1fd885,sign-off (stopped in DRC),-0.645,-6.58,0.002,0,2580,1809527,repa
 route-3,11c8186,detailed route (ECO stopped),-0.473,-4.409,-0.261,0,0,1804199,leaf buffers moved beside their sinks (86 buffers); extracted worst setup from u_line_buffer.u_slot2.expected_line to u_halo_width.width_s12 through a nand4_1 at 2.1 ns slew; hold at the fast corner; the ECO stopped when the session ended
 route-4,127de2b,clock tree (stopped),-1.008,-5.757,0.065,,,,row gap and slew margin; setup repair after the tree re-strung 50 rebuffer cells in series from u_facet_timing.elapsed to interval_reg; stopped in global route
 route-4b,127de2b with b5e24f7's repair change,clock tree (stopped),-0.753,-27.76,0.065,,,,no rebuffering after chain removal; gated groups at 3.11 to 3.89 ns against 3.40 ns for free flops; 161 worst paths lost 0.67 ns to skew on average; stopped in global route
+route-5,e0788fc,sign-off,-0.541,-26.78,-0.099,0,520,1828276,frozen RTL through make signoff; gated groups balanced; setup misses all skew-driven (0.30 to 0.63 ns); hold misses on queue scan inputs; DRC NW.b1 at the middle pair row gap; own checks all pass

@@ -48,7 +48,7 @@ clock_tree_synthesis \
 
 # Each SRAM gets a buffer of its own, driven from the input of the nearest
 # leaf buffer of the clk_core tree that feeds the clock gates, so no leaf net
-# grows past the fanout limit. The SRAMs are then clocked about 1.7 ns ahead
+# grows past the fanout limit. The SRAMs are then clocked 0.6 to 1.5 ns ahead
 # of the flops: the read paths, which bind, gain that time, the write paths
 # have it to spare, and their hold needs no delay. The buffer is moved to
 # the pin with the other leaf buffers below.
