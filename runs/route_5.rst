@@ -130,8 +130,14 @@ power, macros, gatesim, routing, mutants, ir, lvs and goals.
    rtl          passes; it failed only on a pending row that no longer
                 failed, which has been removed
    record       no row in runs/signoff.csv; a second run with --record
-                wrote it
+                wrote it (below)
    ===========  ===========================================================
+
+A second full run on the same database, with ``--record`` and the pending
+list updated for hold, gave the verdict below. The DRC row was added to
+the pending list after that run had started::
+
+   SIGNOFF FAIL scanrx (not signed off): 25 passed; failed: drc; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 Hold. The ECO repaired hold on the fitted routed estimates to +0.05 ns at
 the fast corner. Extraction disagrees on scan inputs inside the line

@@ -34,7 +34,7 @@ run (`runs/route_5.rst`).
 | Coverage | 90% lines and branches | 98.5% lines, 96.9% branches | route-5 sign-off, coverage; CI | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (96.7%, 90%) | route-5 sign-off, mutants | closed |
 | Scan shift | every chain shifts walking zero and 0011 | 9 chains of 89 to 647 flops, 21,156 bits as sent | route-5 final netlist, scripts/scan_shift_sim.sh | closed |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, drc, rtl (a stale pending row, since removed) and record (no recorded row, written by a second run with --record); open: clocks, electrical | route-5 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on drc; slack, clocks and electrical open (second run with --record; the first also failed rtl on a stale pending row and record) | route-5 | open |
 
 The RTL is frozen at commit `b1fd885`, and the outline with it: core
 2118.72 x 1413.72 um, die 2141.76 x 1428.84 um. Later RTL changes need a
