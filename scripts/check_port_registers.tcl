@@ -27,12 +27,10 @@ set input_ports  {adc_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
 set output_ports {adc_facet* feat_* apb_prdata* apb_pready apb_pslverr}
 
 # Flops on port paths must sit within 2% of the period or 300 ps of the mean
-# arrival, whichever is wider. Every macro clock pin is shown against 3% or
-# 500 ps but is not judged here.
+# arrival, whichever is wider. Every macro clock pin is shown for reference
+# only: its row has no limit and is not judged here.
 set flop_share  0.02
 set flop_floor  0.300
-set macro_share 0.03
-set macro_floor 0.500
 
 proc fail {message} {
     puts "check_port_registers: FAIL, $message"
@@ -122,14 +120,14 @@ set summary {}
 puts ""
 puts "Clock arrival at port registers, $corner corner ([lindex $libraries 0], $parasitics)"
 puts ""
-puts [format "%-9s %-6s %7s %8s %7s %8s %8s %9s %9s" clock kind flops mean_ns checked min_ns max_ns offset_ns limit_ns]
+puts [format "%-9s %-6s %7s %8s %7s %8s %8s %9s %9s %s" clock kind flops mean_ns checked min_ns max_ns offset_ns limit_ns judged]
 foreach clock $clocks {
     if {![llength $all_flops($clock)]} { fail "$clock reaches no register" }
     set period [get_property [get_clocks $clock] period]
     set average [mean $all_flops($clock)]
     foreach kind {flop macro} {
         set rows [expr {$kind eq "flop" ? $port_flops($clock) : $macros($clock)}]
-        set limit [expr {$kind eq "flop" ? max($flop_share * $period, $flop_floor) : max($macro_share * $period, $macro_floor)}]
+        set limit [expr {$kind eq "flop" ? max($flop_share * $period, $flop_floor) : ""}]
         if {![llength $rows]} {
             if {$kind eq "flop"} { lappend misses "$clock has no register on a port path" }
             continue
@@ -138,8 +136,13 @@ foreach clock $clocks {
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
         set offset [expr {max($high - $average, $average - $low)}]
-        puts [format "%-9s %-6s %7d %8.3f %7d %8.3f %8.3f %9.3f %9.3f" $clock $kind [llength $all_flops($clock)] \
-                  $average [llength $rows] $low $high $offset $limit]
+        if {$kind eq "flop"} {
+            puts [format "%-9s %-6s %7d %8.3f %7d %8.3f %8.3f %9.3f %9.3f %s" $clock $kind [llength $all_flops($clock)] \
+                      $average [llength $rows] $low $high $offset $limit yes]
+        } else {
+            puts [format "%-9s %-6s %7d %8.3f %7d %8.3f %8.3f %9.3f %9s %s" $clock $kind [llength $all_flops($clock)] \
+                      $average [llength $rows] $low $high $offset - "no, shown only"]
+        }
         if {$kind eq "flop"} {
             lappend summary [format "%s offset %.3f of %.3f ns" $clock $offset $limit]
             if {$offset > $limit} {
