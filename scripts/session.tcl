@@ -31,7 +31,12 @@ switch -- $corner {
                            RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
                            RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]
     }
-    default { fail "corner must be slow or fast, not '$corner'" }
+    typ {
+        set libraries [list sg13g2_stdcell_typ_1p20V_25C.lib \
+                           RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+                           RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib]
+    }
+    default { fail "corner must be slow, fast or typ, not '$corner'" }
 }
 
 foreach file [concat [list $odb_file $sdc_file] [lmap name $libraries { file join $lib_dir $name }]] {
