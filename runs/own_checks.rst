@@ -44,6 +44,10 @@ every one of them.
                                      a fast port-register table with a mean of       quoting the table line; exit 1 on the
                                      1.58x; report.json without power_mw; the fast   missing figure; exit 1 on the missing
                                      check logs left out                             corner
+   scripts/mission_results.py,       a port-register log of the earlier format       exit 1 quoting the table line that can't
+   port-register table               (no judged column)                              be parsed
+   scripts/gds_digest.py             release 1.0.1 GDS cut at 30 MB                  FAIL, bad record at byte 29999996,
+                                                                                     exit 1
    scripts/check_views_lef.tcl       route-5 abstract with adc_facet[0] moved 1 um   3 faults named (size, shapes, obstructed
                                      onto Metal4, no TopMetal1 obstruction and the   layers); ODB-0292 read error; missing
                                      height cut to the core's; a LEF cut at 20 kB;   file; each exit 1

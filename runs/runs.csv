@@ -17,3 +17,4 @@ route-6 round 3,56a8527 on round 2,ECO (extracted),-0.051,-0.158,0.051,0,,,third
 route-6 round 4,d05e27b on round 3,ECO (extracted),-0.014,-0.032,0.051,0,,,useful-skew hold test with the fast-corner buffer delay; +0.003 ns inside the session
 route-6 round 5,d05e27b on round 4,ECO (extracted),-0.003,-0.006,0.049,0,,,+0.002 ns inside the session; routing took the rest back
 route-6 final,8df39fa on round 5,sign-off,0.021,0,0.046,0,0,1842194,round 6 delays flops within 0.03 ns of a miss (40 skew buffers); sign-off run route6-final on this database
+release-1.0.1,052981b,sign-off,0.025,0,0.051,0,0,1840370,clean build through make signoff in one piece; two clean builds byte for byte equal; ECO rounds 1 to 3 with the final script (rounds 4 to 6 unchanged); sign-off failed only on rebuilt against the route-6 views, which were then replaced by this build's

@@ -158,7 +158,7 @@ ENABLE_TITLE = re.compile(r"^Sample-valid enable and coefficient broadcast at th
 PORT_TITLE = re.compile(r"^Clock arrival at port registers, (\w+) corner")
 ENABLE_ROW = re.compile(r"^(valid|sram_enable|broadcast)\s+(\S+)\s+(\d+)\s+(-?[\d.]+|-)\s+(-?[\d.]+|-)$")
 PORT_ROW = re.compile(r"^(clk_\w+)\s+(flop|macro)\s+(\d+)\s+(-?[\d.]+)\s+(\d+)"
-                      r"\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)$")
+                      r"\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+|-)\s+(yes|no, shown only)$")
 UTILIZATION = re.compile(r"^core utilization ([\d.]+)% \(cells and macros (\d+) um2, core (\d+) um2\)$")
 
 
@@ -396,9 +396,9 @@ def record(arguments, signoff, enable, ports, limits):
     rows = []
     for corner in ("slow", "fast"):
         for row in ports[corner]["rows"]:
-            clock, kind, flops, mean, checked, low, high, offset, limit = row
+            clock, kind, flops, mean, checked, low, high, offset, limit, judged = row
             rows.append([corner, clock, kind, flops, mean, checked, low, high, offset, limit,
-                         "yes" if kind == "flop" else "shown only"])
+                         "yes" if judged == "yes" else "shown only"])
     blocks.append(paragraph(f"""The clock arrival at the port registers of {tag} is listed below
         in ns, from check_port_registers.tcl ({log_names(ports)}). The mean is taken over every
         flop of the clock, and the offset
