@@ -16,9 +16,11 @@ macros inside. Its function, ports and registers are given in
 This sheet gives what the chip needs to place, connect, clock, test and
 time the block.
 
-Every figure below comes from route-6, the final routed database of commit
-``8df39fa``, and its sign-off run, unless a table names another source.
-The block is signed off: the route-6 sign-off run gave SIGNOFF PASS (section 11).
+Every figure below comes from release 1.0.1 (clean build of commit
+``052981b``), which one ``make signoff`` built from a clean checkout, and
+from the sign-off run of that build, unless a table or sentence names
+another source. The block is signed off at release commit ``e4c3a99``
+(section 11).
 
 The die is 2141.76 x 1428.84 um with the core inset 11.52 um at each side
 and 7.56 um at top and bottom. ``make gds`` writes the GDS and ``make views``
@@ -52,10 +54,11 @@ below.
 =======
 
 Each interface has its own edge. The pin sides and spans below were read
-from the pin-order view of route-6, which ``flow/scripts/views.tcl`` writes
-from the final database. The pin order is the same as that of route-5.
+from the pin-order view of release 1.0.1, which ``flow/scripts/views.tcl``
+writes from the final database. The pin order is the same as that of
+route-6, the database of release 1.0.
 
-.. table:: Pin sides (route-6, commit 8df39fa)
+.. table:: Pin sides (release 1.0.1)
 
    ======  ==================================  ====  =========  ======  ========================
    Edge    Pins                                Bits  Layer      Pitch   Span along the edge
@@ -75,7 +78,7 @@ each bit to the position that the pin-order view gives. The south edge,
 which the chip's clock, reset and test wiring meets, is listed below from
 east to west.
 
-.. table:: South edge pin order (route-6, commit 8df39fa)
+.. table:: South edge pin order (release 1.0.1)
 
    ===========  =========  ===========  =========
    Pin          x (um)     Pin          x (um)
@@ -102,10 +105,10 @@ east to west.
 The block owns Metal1 to Metal5 and TopMetal1. Its supply pins are the
 TopMetal1 straps of the grid, which run north to south over the full die
 height. TopMetal2 is left to the chip, and the block draws no shape on it
-(check_topmetal2.py on the route-6 GDS found 0 shapes and 0 labels on
-TopMetal2). The straps are listed below, with x as the strap centre.
+(check_topmetal2.py on the release 1.0.1 GDS found 0 shapes and 0 labels
+on TopMetal2). The straps are listed below, with x as the strap centre.
 
-.. table:: TopMetal1 supply straps (route-6 LEF abstract)
+.. table:: TopMetal1 supply straps (release 1.0.1 LEF abstract)
 
    ====  ======  ======  =======  ==================================  ==========
    Net   Straps  Width   Pitch    Centres                             Pin shapes
@@ -154,37 +157,40 @@ run while either reset is asserted. Each enters on the south edge and has
 its own tree inside the block. The clk_core tree is balanced to the latest
 group of gated flops, and the SRAMs are clocked from the level that feeds
 the clock gates, so their clocks arrive 1.04 to 1.41 ns ahead of the mean
-at the slow corner. The clk_core tree also holds useful-skew buffers
-(``clkbuf_skew_*``), which the ECO of route-6 added.
+at the slow corner. The clk_core tree also holds 139 useful-skew buffers
+(``clkbuf_skew_*``, sg13g2_buf_16), which the first three of the six ECO
+rounds added.
 
 The insertion delay from the clock pin is listed below. The mean, the port
 registers and the SRAM clocks come from check_port_registers.tcl on the
-route-6 final database with the hand-off parasitics, and the tree paths
-from the route-6 Liberty views. The mean at the typical corner is
-2.203 ns for clk_core and 0.661 ns for clk_apb (route-6 sign-off report).
+release 1.0.1 final database with the hand-off parasitics, and the tree
+paths from the release 1.0.1 Liberty views. The mean at the typical corner
+is 2.202 ns for clk_core and 0.664 ns for clk_apb (release 1.0.1 sign-off
+report).
 
-.. table:: Clock insertion delay in ns (route-6, commit 8df39fa)
+.. table:: Clock insertion delay in ns (release 1.0.1)
 
    ========  ======  =====  ==============  ======  ==============  ==============
    Clock     Corner  Mean   Port registers  Offset  SRAM clocks     Tree paths
    ========  ======  =====  ==============  ======  ==============  ==============
-   clk_core  slow    3.393  3.479 to 3.681  0.288   1.980 to 2.354  1.796 to 3.967
+   clk_core  slow    3.392  3.480 to 3.681  0.289   1.981 to 2.354  1.797 to 3.967
    clk_core  fast    1.539  1.570 to 1.710  0.171   0.905 to 1.121  0.851 to 1.902
-   clk_apb   slow    1.043  1.020 to 1.125  0.082   none            0.811 to 0.997
-   clk_apb   fast    0.453  0.445 to 0.479  0.026   none            0.387 to 0.474
+   clk_apb   slow    1.046  1.024 to 1.129  0.082   none            0.812 to 0.998
+   clk_apb   fast    0.455  0.446 to 0.480  0.026   none            0.387 to 0.474
    ========  ======  =====  ==============  ======  ==============  ==============
 
 The offset is the largest distance of a port register's arrival from the
 mean over every flop of the clock. The limit of check_port_registers.tcl is
-0.300 ns for clk_core and 0.400 ns for clk_apb. The route-6 sign-off's own
-measure of the port skew, on its wider set of port registers, is 0.288 ns
-at worst against its limit of 0.500 ns (check clocks).
+0.300 ns for clk_core and 0.400 ns for clk_apb. The release 1.0.1
+sign-off's own measure of the port skew, on its wider set of port
+registers, is 0.289 ns at worst against its limit of 0.500 ns (check
+clocks).
 
 The port budgets count from the mean register arrival (section 5). The
 chip's tree must therefore deliver each clock to the block's pin so that
 the mean arrival above lines up with the chip's registers that face the
 block, or time the ports with the block's Liberty views in place of an
-ideal clock. The pin load is 90.8 fF on clk_core and 120.2 fF on clk_apb
+ideal clock. The pin load is 90.8 fF on clk_core and 122.0 fF on clk_apb
 at the slow corner.
 
 5. Port timing
@@ -205,63 +211,64 @@ registers. Each input was driven by sg13g2_buf_4 and each output drove
    apb_*       clk_apb   10.0 ns in, out   APB3 fabric
    ==========  ========  ================  ===================================
 
-The route-6 Liberty views give the input checks and output delays below,
-at the block's clock pin with the block's own tree included. A negative
-setup time lets the data arrive after the clock edge at the pin. Each cell
-holds the worst bit of the group, and the output delays are read at 20 fF.
+The release 1.0.1 Liberty views give the input checks and output delays
+below, at the block's clock pin with the block's own tree included. A
+negative setup time lets the data arrive after the clock edge at the pin.
+Each cell holds the worst bit of the group, and the output delays are read
+at 20 fF.
 The setup and hold values include the block's 5% derate. The clock to
 output times are nominal, so that the cell derate of the chip's constraints
 completes them.
 
-.. table:: Input checks in ns (route-6 Liberty views)
+.. table:: Input checks in ns (release 1.0.1 Liberty views)
 
    ============  ========  ==========  =========  ==========  =========  ============
    Inputs        Clock     Setup slow  Hold slow  Setup fast  Hold fast  Pin load
    ============  ========  ==========  =========  ==========  =========  ============
-   adc_*         clk_core  -1.398      2.530      -0.778      1.223      2.6 to 9.9 fF
-   apb_*         clk_apb   2.569       0.407      0.851       0.222      2.6 to 8.0 fF
-   scan_in[7:0]  clk_core  -1.507      2.548      -0.816      1.204      2.6 to 5.9 fF
-   scan_in[8]    clk_apb   -0.135      0.406      -0.160      0.266      3.6 fF
+   adc_*         clk_core  -1.398      2.531      -0.778      1.224      2.6 to 9.9 fF
+   apb_*         clk_apb   2.568       0.408      0.851       0.223      2.6 to 8.0 fF
+   scan_in[7:0]  clk_core  -1.510      2.549      -0.816      1.204      2.6 to 5.9 fF
+   scan_in[8]    clk_apb   -0.135      0.407      -0.160      0.267      3.6 fF
    ============  ========  ==========  =========  ==========  =========  ============
 
-.. table:: Clock to output in ns at 20 fF (route-6 Liberty views)
+.. table:: Clock to output in ns at 20 fF (release 1.0.1 Liberty views)
 
    =============  ========  ==============  ==============
    Outputs        Clock     Slow            Fast
    =============  ========  ==============  ==============
-   adc_facet      clk_core  4.404 to 4.708  1.944 to 2.032
+   adc_facet      clk_core  4.410 to 4.709  1.946 to 2.033
    feat_*         clk_core  3.966 to 4.417  1.780 to 2.005
-   apb_*          clk_apb   1.330 to 1.547  0.600 to 0.671
-   scan_out[7:0]  clk_core  4.068 to 4.865  1.837 to 2.147
-   scan_out[8]    clk_apb   1.922 to 1.971  0.825 to 0.838
+   apb_*          clk_apb   1.331 to 1.548  0.601 to 0.671
+   scan_out[7:0]  clk_core  4.068 to 4.859  1.838 to 2.144
+   scan_out[8]    clk_apb   1.928 to 1.977  0.827 to 0.840
    =============  ========  ==============  ==============
 
 The slack of each port group against the budgets, with the derate, is
 listed below. It was computed with OpenSTA (in OpenROAD) by
-``flow/scripts/handoff_sdc.tcl`` on the route-6 final database with the
-hand-off parasitics and the functional constraints.
+``flow/scripts/handoff_sdc.tcl`` on the release 1.0.1 final database with
+the hand-off parasitics and the functional constraints.
 
-.. table:: Port slack in ns (route-6, OpenSTA, hand-off parasitics)
+.. table:: Port slack in ns (release 1.0.1, OpenSTA, hand-off parasitics)
 
    ===========  ==========  =========  ==========  =========  ======================================
    Ports        Setup slow  Hold slow  Setup fast  Hold fast  Worst bits
    ===========  ==========  =========  ==========  =========  ======================================
-   adc_* in     0.776       0.477      1.991       0.140      setup adc_fl1[2], hold adc_halo[7]
+   adc_* in     0.777       0.475      1.991       0.139      setup adc_fl1[2], hold adc_halo[7]
                                                               (slow) and adc_halo[4] (fast)
-   adc_facet    1.187       1.117      2.202       0.397      setup adc_facet[2], hold adc_facet[1]
-   feat_*       3.254       0.675      3.984       0.232      setup feat_data[30], hold feat_valid
-   apb_* in     5.911       0.337      8.119       0.106      setup apb_psel, hold apb_pwdata[11]
-   apb_* out    8.646       0.437      9.111       0.148      setup apb_prdata[3], hold apb_prdata[4]
+   adc_facet    1.186       1.123      2.201       0.399      setup adc_facet[2], hold adc_facet[1]
+   feat_*       3.253       0.676      3.984       0.232      setup feat_data[30], hold feat_valid
+   apb_* in     5.910       0.336      8.120       0.105      setup apb_psel, hold apb_pwdata[11]
+   apb_* out    8.646       0.437      9.110       0.149      setup apb_prdata[3], hold apb_prdata[4]
                                                               (slow) and apb_prdata[16] (fast)
    ===========  ==========  =========  ==========  =========  ======================================
 
 Every port meets setup and hold at both corners. The worst hold slack of
-``adc_sos_time`` is 0.167 ns at the fast corner. Timed with the hand-off
-constraints, the route-6 Liberty views give at most 0.075 ns less setup
-slack and at most 0.068 ns more hold slack than the flat timing of the
-final database (check_views_timing.log, largest at adc_facet[0]).
+``adc_sos_time`` is 0.165 ns at the fast corner. Timed with the hand-off
+constraints, the release 1.0.1 Liberty views give at most 0.075 ns more
+setup slack and at most 0.068 ns less hold slack than the flat timing of
+the final database (check_views_timing.log, largest at adc_facet[0]).
 
-The route-6 mode constraints hold each outside delay as a plain value
+The release 1.0.1 mode constraints hold each outside delay as a plain value
 against its clock port, so they time the block without the sign-off tools.
 Each value is the budget plus the clock arrival at the register that the
 flow's constraints take as reference, late for ``-max`` and early for
@@ -299,7 +306,7 @@ meets the core in reset, or starts while the APB side still sees it, ends
 with ``apb_pslverr`` = 1. An access in the first clk_apb cycle after
 ``rst_core_n`` rises therefore also fails, because the APB side sees the
 release 2 to 3 clk_apb cycles later. The bench runs reset_core, reset_apb
-and reset_both cover these cases and passed in the route-6 sign-off.
+and reset_both cover these cases and passed in the release 1.0.1 sign-off.
 
 Inside the block the pin resets are bounded at 8.0 ns to their
 synchronizers, and the Liberty views carry that bound as setup arcs on both
@@ -311,9 +318,9 @@ resets act directly on the flops.
 
 Full scan replaces every one of the 5,262 flops, and nine chains are
 stitched by clock domain and location. The chains below were traced from
-``scan_in`` to ``scan_out`` in the route-6 final netlist.
+``scan_in`` to ``scan_out`` in the release 1.0.1 final netlist.
 
-.. table:: Scan chains (route-6, commit 8df39fa)
+.. table:: Scan chains (release 1.0.1)
 
    =====  ========  =====  ====================================================
    Chain  Clock     Flops  Last flop
@@ -330,9 +337,10 @@ stitched by clock domain and location. The chains below were traced from
    =====  ========  =====  ====================================================
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain ends on
-the first stage of a synchronizer. The scan shift simulation of the route-6
-final netlist shifted 21,156 bits of walking zero and 0011 through every
-chain and read them out as sent. The test pins are used as listed below.
+the first stage of a synchronizer. The scan shift simulation of the
+release 1.0.1 final netlist shifted 21,156 bits of walking zero and 0011
+through every chain and read them out as sent. The test pins are used as
+listed below.
 
 .. table:: Test pins
 
@@ -358,10 +366,10 @@ The seven macros are the kit's single-port SRAMs (six
 RM_IHPSG13_1P_512x64_c2_bm_bist and one RM_IHPSG13_1P_256x64_c2_bm_bist).
 They are not scanned. Their BIST ports, a second set of enable, address
 and data pins for a BIST controller, are tied off inside the block, so no
-BIST of the chip can reach them. The ties below were read from the route-6
-final netlist, in which every tied macro pin has a tie cell of its own.
+BIST of the chip can reach them. The ties below were read from the release
+1.0.1 final netlist, in which every tied macro pin has a tie cell of its own.
 
-.. table:: Tied SRAM pins (route-6 final netlist)
+.. table:: Tied SRAM pins (release 1.0.1 final netlist)
 
    ===========================================  =====  ==================================
    Pins                                         Tie    Note
@@ -384,8 +392,8 @@ The GDS holds the macros' layout in full, merged from the flow's copies of
 the kit's sg13g2_sram library under the kit's cell names. These copies
 match the library's GDS on every drawn layer, and the library's copy has
 one more shape, a prBoundary.boundary box over the whole macro. The
-sign-off DRC and LVS of route-6 treat the macros as black boxes and do not
-check inside them.
+sign-off DRC and LVS of release 1.0.1 treat the macros as black boxes and
+do not check inside them.
 
 9. Feature-pixel field map
 ==========================
@@ -394,9 +402,10 @@ Each strobed pixel gives one feature pixel, in strobe order, with
 ``feat_valid`` = 1 for one cycle and no back-pressure. ``feat_data`` holds
 its last value while ``feat_valid`` is 0, and both are 0 after core reset.
 At the nominal period of 2048 samples per facet one feature pixel comes per
-2.0 valid cycles (route-6 bench, workload run). Because a period is at least
-1280 samples, pixels never come faster than 0.8 per valid sample, and
-``feat_valid`` can be 1 in consecutive cycles. The fields are listed below.
+2.0 valid cycles (release 1.0.1 bench, workload run). Because a period is
+at least 1280 samples, pixels never come faster than 0.8 per valid sample,
+and ``feat_valid`` can be 1 in consecutive cycles. The fields are listed
+below.
 
 .. table:: feat_data fields
 
@@ -422,29 +431,29 @@ against the classifier before tape-out.
 10. Power and IR drop
 =====================
 
-The power at the bench's workload is listed below from the route-6
+The power at the bench's workload is listed below from the release 1.0.1
 sign-off report (check power). It was computed at the typical corner
 (1.20 V, 25 C) with the activity of a run without cell delays, so glitch
 power is left out, and it is an estimate.
 
-.. table:: Power at the workload (route-6 sign-off, estimate)
+.. table:: Power at the workload (release 1.0.1 sign-off, estimate)
 
    =============  ==========
    Part           Power (mW)
    =============  ==========
-   total          55.27
-   clock network  28.39
+   total          55.26
+   clock network  28.38
    SRAM macros    12.89
    registers      10.62
    logic          3.37
    leakage        0.015
    =============  ==========
 
-The total is 46.1 mA from VDD at 1.20 V. The static IR drop of the block
+The total is 46.0 mA from VDD at 1.20 V. The static IR drop of the block
 is listed below from the same run (check ir and its solver logs). It rests
 on the typical-corner power, so it is an estimate too.
 
-.. table:: Static IR drop (route-6 sign-off, estimate)
+.. table:: Static IR drop (release 1.0.1 sign-off, estimate)
 
    ====  ===========  ==========  =========  ===========================
    Rail  Drop (mV)    Drop (%)    Limit (%)  Worst node
@@ -463,19 +472,30 @@ and the TopMetal1 straps between them.
 11. Sign-off status
 ===================
 
-The route-6 final database passed every check of the sign-off command in
-both modes at every corner, with nothing pending, and every own check of
-the project passed on it (``runs/route_6.rst``). Setup slack is +0.021 ns
-at the slow corner and hold slack +0.046 ns at the fast corner, and every
-port meets setup and hold (section 5). The points below are for the chip
-team.
+The sign-off command checked the release 1.0.1 final database in both
+modes at every corner, with nothing pending. Run from release commit
+``e4c3a99`` on a second clean build of ``052981b``, whose databases equal
+the first build's byte for byte, it ended as follows, and the run with
+``--release`` gave the same verdict::
 
-.. table:: Points for integration (route-6)
+   SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults
+
+The first run, from ``052981b`` itself, failed on one check alone, the
+comparison of the committed views with the rebuilt ones. At that commit
+the committed views were still route-6's, whose two Liberty views and four
+mode constraints differ from the rebuilt ones by up to 24 ps in a single
+value. The views of release 1.0.1 were committed in their place.
+Every own check of the project passed on the same database ("Release
+1.0.1: the hand-off from a clean build", sections 5 and 6). Setup slack is +0.025 ns at the slow corner and hold
+slack +0.051 ns at the fast corner, and every port meets setup and hold
+(section 5). The points below are for the chip team.
+
+.. table:: Points for integration (release 1.0.1)
 
    ==============  ====================================================================
    Item            Note
    ==============  ====================================================================
-   port registers  clk_core port registers lie 0.288 ns from the mean arrival at the
+   port registers  clk_core port registers lie 0.289 ns from the mean arrival at the
                    slow corner, against the 0.300 ns limit
    clock pins      the views assume an ideal edge at the clock ports; a weak driver
                    costs up to 75 ps of port slack at the slow corner

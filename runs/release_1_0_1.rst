@@ -130,7 +130,7 @@ The sign-off run of ``make signoff`` on build A
 
 The only failure was ``rebuilt``: the Liberty views and the four mode
 constraints committed from route-6 differ from the rebuilt ones (25 and 43
-Liberty entries, each by a few ps). Build B gave the same verdict. A second
+Liberty entries, by up to 24 ps). Build B gave the same verdict. A second
 run with ``--record`` on build A (build/signoff/record-1.0.1) wrote
 ``runs/signoff.csv`` and ended with 29 passed, the same failure, and
 ``record`` not applicable. The views of build A were then committed in
@@ -174,9 +174,18 @@ constraints and within 2 ps with an ideal clock driver.
 
 The release commit holds the views, ``runs/signoff.csv``, the layout
 picture, this record, the mission results, the datasheet figures and the
-README of build A. It differs from 052981b in no file that a flow stage
-reads, so a clean build of it is build A. Its verdicts on build B, with
-the checkout moved to the release commit, are given in the README.
+README of build A, and is commit e4c3a99. It differs from 052981b in no
+file that a flow stage reads, so a clean build of it is build A. Build B's
+checkout was moved to e4c3a99 and ``make signoff`` was run there again. It
+kept every stage (inputs unchanged) and took 31 minutes for the sign-off
+command and the own checks. Both that run and a run with ``--release`` on
+the same build (build/signoff/release-1.0.1) ended as follows::
+
+   SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults
+
+``rebuilt`` passed with all 8 views equal to the committed ones, and every
+own check passed again ("signoff: every check passed"). The mission
+results (``runs/mission_results.rst``) were written from that run.
 
 7. Open
 =======

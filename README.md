@@ -38,23 +38,38 @@ commit gave the same databases byte for byte.
 | Coverage | 90% lines and branches | 98.5% lines, 96.9% branches | release 1.0.1 sign-off, coverage; CI | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 96.7% of all, 95% in control (29 of 30, 19 of 20) | release 1.0.1 sign-off, mutants | closed |
 | Scan shift | every chain shifts walking zero and 0011 | 9 chains of 89 to 647 flops | release 1.0.1 final netlist, scripts/scan_shift_sim.sh | closed |
-| Hand-off views | LEF, Liberty, SDC, pin order equal to the rebuilt ones; view checks pass | see the release verdicts below | release 1.0.1 | see below |
-| Sign-off | SIGNOFF PASS | see the release verdicts below | release 1.0.1 | see below |
+| Hand-off views | LEF, Liberty, SDC, pin order equal to the rebuilt ones; view checks pass | 8 of 8 rebuilt views equal to the committed ones; LEF, Liberty and view-timing checks pass (views within 100 ps of flat timing with the hand-off driver, 2 ps ideal) | release 1.0.1 commit `e4c3a99` on the second clean build, rebuilt; own checks | closed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults (also with `--release`) | release 1.0.1 commit `e4c3a99` on the second clean build | closed |
 
 The RTL is frozen at commit `b1fd885`, and the outline with it: core
 2118.72 x 1413.72 um, die 2141.76 x 1428.84 um. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Release 1.0 handed over the views of the route-6 database
-(`runs/route_6.rst`, commit `d772157`), which six ECO rounds made with four
-versions of the ECO script. Its committed flow does not rebuild that
-database: one `make signoff` from a clean checkout ends with SIGNOFF FAIL on
-`rebuilt`, because the committed Liberty views and mode constraints differ
-from the rebuilt ones. Release 1.0.1 corrects this. Its views, records and
-datasheet come from one clean build of `052981b`, whose own sign-off run
-failed only on `rebuilt` against the route-6 views that were then still
-committed. The clk_core port registers lie 0.289 ns from the mean arrival
-against a limit of 0.300 ns.
+Release 1.0.1 is the hand-off: commit `e4c3a99` holds its views, records
+and datasheet, cut from one clean `make signoff` of commit `052981b`
+(`runs/release_1_0_1.rst`). The two commits differ in no file that a flow
+stage reads. A second clean build of `052981b` gave every database byte for
+byte equal to the first. With its checkout moved to `e4c3a99`, `make
+signoff` on that build kept every stage and gave SIGNOFF PASS scanrx: 31
+passed, not applicable frozen, levels, faults, with `rebuilt` passing and
+every own check passing; `signoff run signoff/scanrx.toml --release` on the
+same build gave SIGNOFF PASS scanrx: 31 passed as well. To rebuild the
+release, check out `e4c3a99`, link `build/` to an empty folder and run
+`make signoff`.
+
+Release 1.0 (commit `d772157`) handed over the views of the route-6
+database (`runs/route_6.rst`), which its committed flow does not rebuild:
+one `make signoff` of the committed flow from a clean checkout ends with
+SIGNOFF FAIL on `rebuilt`, because the committed Liberty views and mode
+constraints differ from the rebuilt ones by up to 24 ps. Release 1.0.1
+corrects this. The clk_core port registers lie 0.289 ns from the mean
+arrival against a limit of 0.300 ns.
+
+The clk_core tree of release 1.0.1 is measured in `runs/clock_tree_1_0_1.rst`
+(3.39 ns of mean insertion, 0.83 ns of skew and 28.4 mW of clock power at the
+slow and typical corners). A tree built level by level from the register
+distribution is on trial on the `tree-1.1` branch (`runs/clock_tree_1_1.rst`)
+and is not part of any release.
 
 The project's own checks run after the sign-off command in `make signoff`:
 a scan shift simulation through every chain, a four-state simulation in
