@@ -98,8 +98,9 @@ for release 1.0.1), and the tree stage after repair -0.135 ns of setup and
    repairs and routed again
    ================================================  ======  =====  ==========
 
-On the routed estimates the gate inputs spread over 0.33 ns, against 0.1
-ns on placement's, where H-tree and tap nets run round the macros. Sized
+On the routed estimates of the last tree-stage database the clock gate
+inputs spread over 0.33 ns, against 0.22 ns on its placement estimates,
+where H-tree and tap nets run round the macros. Sized
 again on those estimates without routing again, the first global-route
 database reached 0.348 ns, but routing the resized nets again took the
 balance back. Sizing inside the repair block of the global route stopped
