@@ -67,9 +67,17 @@ arrival against a limit of 0.300 ns.
 
 The clk_core tree of release 1.0.1 is measured in `runs/clock_tree_1_0_1.rst`
 (3.39 ns of mean insertion, 0.83 ns of skew and 28.4 mW of clock power at the
-slow and typical corners). A tree built level by level from the register
-distribution is on trial on the `tree-1.1` branch (`runs/clock_tree_1_1.rst`)
-and is not part of any release.
+slow and typical corners). Release 1.1, a tree built level by level from the
+register distribution with two RTL changes to the facet-timing loops, is
+built on the `tree-1.1` branch and is not released; nothing on that branch is
+part of a release. Its attempts are recorded in `runs/clock_tree_1_1.rst`.
+The fourth, a clean build of branch commit `3b66df2` through its six ECO
+rounds, measured by a partial sign-off run (slack, clocks and power only, so
+no sign-off), reached a clk_core mean insertion of 2.552 ns, a register skew
+of 0.344 ns, 6.85 mW of clock power (33.59 mW in all) and hold slack of
++0.060 ns at the fast corner, with 108 hold delay cells and no useful-skew,
+delay or dummy-load cells, but ended at -0.115 ns of setup slack on six
+`u_facet_timing.acc` to `u_resampler.coef_s2` paths.
 
 The project's own checks run after the sign-off command in `make signoff`:
 a scan shift simulation through every chain, a four-state simulation in
