@@ -77,7 +77,9 @@ no sign-off), reached a clk_core mean insertion of 2.552 ns, a register skew
 of 0.344 ns, 6.85 mW of clock power (33.59 mW in all) and hold slack of
 +0.060 ns at the fast corner, with 108 hold delay cells and no useful-skew,
 delay or dummy-load cells, but ended at -0.115 ns of setup slack on six
-`u_facet_timing.acc` to `u_resampler.coef_s2` paths.
+`u_facet_timing.acc` to `u_resampler.coef_s2` paths. Its full sign-off run
+ended with SIGNOFF FAIL, 28 passed, failed slack and the two comparisons
+with release 1.0.1's committed views and record (`rebuilt`, `record`).
 
 The project's own checks run after the sign-off command in `make signoff`:
 a scan shift simulation through every chain, a four-state simulation in
