@@ -17,20 +17,125 @@ write_verilog -include_pwr_gnd $views/scanrx_pg.v
 set lef $views/scanrx.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Antenna areas of the cell pins
+# ----------------------------------------------------------------------------
+
+# Gate areas of other oxide models are skipped, since the kit has OXIDE1
+# only. The SRAM BIST pins list a gate area on each of two layers, and the
+# larger one is taken, as the antenna checker of OpenROAD does.
+set cell_areas [dict create]
+foreach file [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  set channel [open $file]
+  set master ""
+  set pin ""
+  set model OXIDE1
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^\s*MACRO\s+(\S+)} $line -> master] } {
+      set pin ""
+    } elseif { [regexp {^\s*PIN\s+(\S+)} $line -> pin] } {
+      set model OXIDE1
+      dict set cell_areas $master $pin [dict create gate 0.0 diff 0.0 listed 0]
+    } elseif { [regexp {^\s*ANTENNAMODEL\s+(\S+)\s*;} $line -> model] } {
+      continue
+    } elseif { [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([-+.0-9eE]+)\s+LAYER\s+\S+\s*;\s*$} \
+                  $line -> kind value] } {
+      if { $pin eq "" } {
+        error "$file: antenna area outside a pin: $line"
+      }
+      if { $kind eq "GATE" && $model ne "OXIDE1" } {
+        continue
+      }
+      set key [string tolower $kind]
+      set areas [dict get $cell_areas $master $pin]
+      dict set areas $key [expr { max([dict get $areas $key], $value) }]
+      dict set areas listed 1
+      dict set cell_areas $master $pin $areas
+    } elseif { [regexp {^\s*ANTENNA(GATE|DIFF)AREA\M} $line] } {
+      error "$file: antenna line not read: $line"
+    }
+  }
+  close $channel
+}
+
+# ----------------------------------------------------------------------------
+# Antenna areas of the block pins
+# ----------------------------------------------------------------------------
+
+# Sums over the net of each pin
+set pin_areas [dict create]
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$bterm getName]
+  set gate 0.0
+  set diff 0.0
+  set net [$bterm getNet]
+  if { $net ne "NULL" } {
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if { ![dict exists $cell_areas $master $pin]
+           || ![dict get $cell_areas $master $pin listed] } {
+        error "$master/$pin on the net of $name has no antenna area in the cell LEFs"
+      }
+      set gate [expr { $gate + [dict get $cell_areas $master $pin gate] }]
+      set diff [expr { $diff + [dict get $cell_areas $master $pin diff] }]
+    }
+  }
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  dict set pin_areas $name [list $gate $diff [lsort -unique $layers]]
+}
+
+# ----------------------------------------------------------------------------
+# Abstract with antenna areas
+# ----------------------------------------------------------------------------
+
 set channel [open $lef]
-set text [read $channel]
+set lines [split [read -nonewline $channel] \n]
 close $channel
+
 set channel [open $lef w]
 puts $channel "# scanrx.lef  Abstract of the routed scanrx block"
 puts $channel "# Written by flow/scripts/views.tcl from the final database."
-puts -nonewline $channel $text
+set pin ""
+set annotated 0
+foreach line $lines {
+  puts $channel $line
+  if { [regexp {^  PIN (\S+)$} $line -> pin] } {
+    continue
+  }
+  if { [regexp {^    USE } $line] && [dict exists $pin_areas $pin] } {
+    lassign [dict get $pin_areas $pin] gate diff layers
+    foreach layer $layers {
+      puts $channel [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diff $layer]
+    }
+    puts $channel "    ANTENNAMODEL OXIDE1 ;"
+    foreach layer $layers {
+      puts $channel [format "      ANTENNAGATEAREA %.4f LAYER %s ;" $gate $layer]
+    }
+    incr annotated
+  }
+}
 close $channel
+
+if { $annotated != [dict size $pin_areas] } {
+  error "antenna areas written for $annotated of [dict size $pin_areas] signal pins"
+}
+puts "views: antenna areas on $annotated signal pins of $lef"
 
 # ----------------------------------------------------------------------------
 # Pin order
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
