@@ -48,6 +48,41 @@ proc layers_of {shapes} {
     return [lsort -unique [lmap shape $shapes { lindex $shape 0 }]]
 }
 
+# OXIDE1 antenna areas of a library as {master {pin {gate|diff {layer area}}}},
+# read back from the library as OpenROAD writes it
+proc antenna_areas {lib} {
+    set channel [file tempfile path .lef]
+    close $channel
+    set written [odb::write_lef $lib $path]
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    file delete $path
+    if {!$written} { fail "library [$lib getName] can't be written as LEF" }
+
+    set areas {}
+    set master ""
+    set pin ""
+    set model OXIDE1
+    foreach line [split $text \n] {
+        if {[regexp {^\s*MACRO\s+(\S+)} $line -> master]} {
+            set pin ""
+        } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            set model OXIDE1
+        } elseif {[regexp {^\s*ANTENNAMODEL\s+(\S+)\s*;} $line -> model]} {
+            continue
+        } elseif {$pin ne ""
+                  && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)\s+LAYER\s+(\S+)\s*;\s*$} $line -> kind area layer]
+                  && [string is double -strict $area]} {
+            if {$kind eq "GATE" && $model ne "OXIDE1"} { continue }
+            dict set areas $master $pin [string tolower $kind] $layer $area
+        } elseif {[regexp {^\s*ANTENNA(GATE|DIFF)AREA\M} $line]} {
+            fail "library [$lib getName] has an antenna line that is not read: [string trim $line]"
+        }
+    }
+    return $areas
+}
+
 if {[catch {
 
 # ------------------------------------------------------------------------------
@@ -85,6 +120,7 @@ if {[$master getType] ne "BLOCK"} { lappend misses "class [$master getType], not
 
 set signal_count 0
 set signal_shapes 0
+set signal_layers_of {}
 set supply_summary {}
 set seen {}
 foreach bterm [$block getBTerms] {
@@ -130,12 +166,77 @@ foreach bterm [$block getBTerms] {
     } else {
         incr signal_count
         incr signal_shapes [llength $have]
+        dict set signal_layers_of $name [layers_of $have]
     }
 }
 foreach mterm [$master getMTerms] {
     if {![dict exists $seen [$mterm getName]]} { lappend misses "[$mterm getName] is not a port of the database" }
 }
 if {![llength $supply_summary]} { lappend misses "no supply pin" }
+
+# ------------------------------------------------------------------------------
+# Antenna areas
+# ------------------------------------------------------------------------------
+
+# A cell pin with areas on several layers counts its largest, as the antenna
+# checker of OpenROAD does. The abstract rounds to 0.0001 um2 and the
+# database's LEF writer to six digits, so areas within 0.001 um2 match.
+set tolerance 0.001
+
+set cell_areas {}
+foreach lib [[ord::get_db] getLibs] {
+    if {$lib ne [$master getLib]} {
+        set cell_areas [dict merge $cell_areas [antenna_areas $lib]]
+    }
+}
+set pin_areas [dict create]
+set block_areas [antenna_areas [$master getLib]]
+if {[dict exists $block_areas scanrx]} {
+    set pin_areas [dict get $block_areas scanrx]
+}
+
+set antenna_count 0
+set largest {gate 0.0 diff 0.0}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![dict exists $signal_layers_of $name]} { continue }
+
+    set expected {gate 0.0 diff 0.0}
+    set net [$bterm getNet]
+    set iterms {}
+    if {$net ne "NULL"} { set iterms [$net getITerms] }
+    foreach iterm $iterms {
+        set cell [[[$iterm getInst] getMaster] getName]
+        set cell_pin [[$iterm getMTerm] getName]
+        if {![dict exists $cell_areas $cell $cell_pin]} {
+            lappend misses "$name reaches $cell/$cell_pin, which has no antenna area in the database"
+            continue
+        }
+        dict for {kind by_layer} [dict get $cell_areas $cell $cell_pin] {
+            set area [tcl::mathfunc::max {*}[dict values $by_layer]]
+            dict set expected $kind [expr {[dict get $expected $kind] + $area}]
+        }
+    }
+
+    set layers [dict get $signal_layers_of $name]
+    foreach {kind keyword} {gate ANTENNAGATEAREA diff ANTENNADIFFAREA} {
+        set want [dict get $expected $kind]
+        set found {}
+        if {[dict exists $pin_areas $name $kind]} { set found [dict get $pin_areas $name $kind] }
+        foreach layer $layers {
+            if {![dict exists $found $layer]} {
+                lappend misses "$name has no $keyword on $layer (database [format %.4f $want])"
+            } elseif {abs([dict get $found $layer] - $want) > $tolerance} {
+                lappend misses "$name $keyword [dict get $found $layer] on $layer, database [format %.4f $want]"
+            }
+        }
+        foreach layer [dict keys $found] {
+            if {$layer ni $layers} { lappend misses "$name has $keyword on $layer, which holds no pin shape" }
+        }
+        dict set largest $kind [expr {max([dict get $largest $kind], $want)}]
+    }
+    incr antenna_count
+}
 
 # ------------------------------------------------------------------------------
 # Obstructions
@@ -157,7 +258,8 @@ if {[llength $misses]} {
 set dbu [$block getDbUnitsPerMicron]
 puts "check_views_lef: PASS, outline [expr {double([$die dx]) / $dbu}] x [expr {double([$die dy]) / $dbu}] um,\
       $signal_count signal pins ($signal_shapes shapes), supply [join $supply_summary {, }] shapes on $supply_layers,\
-      obstructions on [join $obstructed {, }]"
+      obstructions on [join $obstructed {, }], antenna areas on $antenna_count pins\
+      (largest gate [format %.4f [dict get $largest gate]] um2, diffusion [format %.4f [dict get $largest diff]] um2)"
 
 } message]} {
     fail "[lindex [split $message \n] 0]"
