@@ -31,9 +31,9 @@ below.
    View                          File                         Content
    ============================  ===========================  ====================================================
    GDS                           ``11_final.gds``             full layout, standard cells and SRAM macros included
-   LEF abstract                  ``scanrx.lef``               outline, signal pins on Metal2 and Metal3, supply
-                                                              pins on TopMetal1, Metal1 to TopMetal1 blocked over
-                                                              the whole outline
+   LEF abstract                  ``scanrx.lef``               outline, signal pins on Metal2 and Metal3 with
+                                                              their antenna areas, supply pins on TopMetal1,
+                                                              Metal1 to TopMetal1 blocked over the whole outline
    Liberty view, slow corner     ``scanrx_slow.lib``          1.08 V, 125 C
    Liberty view, fast corner     ``scanrx_fast.lib``          1.32 V, -40 C (SRAM data of the kit at -55 C)
    netlist                       ``scanrx.v``,                flat Verilog of the final database, without and
@@ -71,7 +71,15 @@ from the final database. The pin order is the same as that of route-5.
 
 Every pin is 0.2 um wide and reaches 0.72 um into the die from its edge.
 The bits of a bus are not in bit order along the edge, so the chip routes
-each bit to the position that the pin-order view gives. The south edge,
+each bit to the position that the pin-order view gives.
+
+Each signal pin of the LEF abstract gives, on its own layer, the gate area
+that a wire into it charges (ANTENNAGATEAREA) and the diffusion area that
+drains it (ANTENNADIFFAREA). In the route-6 final database each input pin
+reaches one buffer or delay cell and no diode, for 0.1092 to 0.7254 um2 of
+gate area (1.4508 um2 at clk_core and clk_apb), and each output pin is
+driven by one sg13g2_buf_1 with 0.7086 um2 of diffusion and no other input
+on its net. The south edge,
 which the chip's clock, reset and test wiring meets, is listed below from
 east to west.
 
