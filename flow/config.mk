@@ -127,13 +127,22 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 
+# The tree is built by flow/scripts/clock_tree.tcl. Fanout 8 is the Liberty
+# limit, which binds clock nets too. Leaves and mids drive at most 8 pins,
+# gate drivers and the H-tree drive long wires.
 export CTS_CLUSTER_SIZE          = 8
-export CTS_CLUSTER_DIAMETER      = 60
-export CTS_GATE_CLUSTER_SIZE     = 8
-export CTS_GATE_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE          = 100
-export CTS_LEAF_REACH            = 100
-export CTS_BALANCE_BUFFER        = sg13g2_buf_16
+export CTS_LEAF_BUFFER           = sg13g2_buf_4
+export CTS_MID_BUFFER            = sg13g2_buf_8
+export CTS_DRIVER_BUFFER         = sg13g2_buf_16
+export CTS_STANDIN_BUFFER        = sg13g2_buf_2
+export CTS_UPPER_BUFFER          = sg13g2_buf_16
+export CTS_TRUNK_DISTANCE        = 700
+export CTS_GAP_LIMIT             = 100
+export CTS_GATE_SPAN             = 400
+export CTS_SIZE_LADDER           = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_SIZING_PASSES         = 4
+export CTS_SIZING_TOLERANCE      = 0.020
+export CTS_SLEW_LIMIT            = 0.200
 
 # Routing took 0.16 to 0.3 ns from the paths that the tree stage left at
 # its margin (route-5), so repair before routing aims above zero.

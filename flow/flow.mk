@@ -131,7 +131,8 @@ layout_image: eco
 
 cts: place
 	$(RUN_STAGE) 8_cts $(BUILD_DIR)/8_cts.odb \
-	  $(BUILD_DIR)/7_place.odb $(COMMON) $(FLOW_SCRIPTS)/cts.tcl \
+	  $(BUILD_DIR)/7_place.odb $(COMMON) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_tree.tcl \
+	  $(FLOW_SCRIPTS)/scan_reorder.tcl \
 	  -- $(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl
 
 global_route: cts

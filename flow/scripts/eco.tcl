@@ -127,90 +127,6 @@ proc repair_hold { margin setup_reserve } {
   puts "hold cells added: $inserted; endpoints left for lack of setup slack: [lsort -unique $skipped]"
 }
 
-# Useful skew. Many setup misses of route-5 ran between flops whose clock
-# paths part near the root, where 5% derate on 3.5 ns of tree costs up to
-# 0.35 ns. A flop that misses setup gets its clock pin behind one more
-# clock buffer per round, where the paths that it launches and the hold of
-# its data pins both keep the added delay with margin. The scan input is
-# left out of that test, because the hold repair that follows mends it at
-# no cost to the functional paths. A buffer adds about 0.12 ns at the slow
-# corner and 0.05 ns at the fast one, where hold binds. Flops within
-# 0.03 ns of a miss are delayed too, since the routing of a round took up
-# to 0.017 ns back from them (route-6, rounds 4 and 5). On route-5's routed
-# database this took setup from -0.434 to -0.305 ns and TNS from -28.3 to
-# -9.2 ns with 154 buffers.
-proc pin_slack { pins property } {
-  set worst 1e3
-  foreach pin $pins {
-    set slack [get_property $pin $property]
-    if { $slack ne "" && $slack ne "INF" } {
-      set worst [expr { min($worst, $slack) }]
-    }
-  }
-  return $worst
-}
-
-proc useful_skew { rounds target setup_step hold_step margin } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set added 0
-  for { set round 0 } { $round < $rounds } { incr round } {
-    set leaves [dict create]
-    set failing {}
-    foreach pin [all_registers -data_pins] {
-      set slack [get_property $pin slack_max]
-      if { $slack ne "" && $slack ne "INF" && $slack < $target } {
-        lappend failing $pin
-      }
-    }
-    foreach pin $failing {
-      set inst [$pin instance]
-      set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
-      if { $clock_pin eq "" } {
-        continue
-      }
-      set outputs {}
-      set data_pins {}
-      foreach other [get_pins -quiet [get_full_name $inst]/*] {
-        set direction [get_property $other direction]
-        if { $direction eq "output" } {
-          lappend outputs $other
-        } elseif { $direction eq "input" && [get_property $other lib_pin_name] ni {CLK SCD SCE RESET_B} } {
-          lappend data_pins $other
-        }
-      }
-      set launch [pin_slack $outputs slack_max]
-      set hold [pin_slack $data_pins slack_min]
-      if { $launch - $setup_step < $margin || $hold - $hold_step < $margin } {
-        continue
-      }
-      set net [get_full_name [get_nets -of_objects $clock_pin]]
-      dict lappend leaves $net $clock_pin
-    }
-    if { [dict size $leaves] == 0 } {
-      break
-    }
-    dict for {net pins} $leaves {
-      set x_sum 0
-      set y_sum 0
-      foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-        incr x_sum $x
-        incr y_sum $y
-      }
-      set location [list [expr { double($x_sum) / [llength $pins] / $dbu }] \
-                         [expr { double($y_sum) / [llength $pins] / $dbu }]]
-      insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -net $net -load_pins $pins \
-        -location $location -buffer_name clkbuf_skew_$added -net_name clknet_skew_$added
-      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-      incr added
-    }
-    puts [format "useful skew round %d: %d leaf nets delayed, worst setup %.3f ns" \
-      $round [dict size $leaves] [expr { [sta::worst_slack_cmd max] * 1e9 }]]
-  }
-  puts "useful skew buffers: $added"
-}
-
 if { $open > 0 } {
   set before [net_pins]
   set masters [dict create]
@@ -241,10 +157,8 @@ if { $open > 0 } {
     -repair_tns $::env(TNS_END_PERCENT) -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -skip_pin_swap -verbose
 
-  useful_skew 4 0.03 0.12 0.06 0.03
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -repair_tns $::env(TNS_END_PERCENT) -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning -skip_pin_swap -verbose
+  # Any useful skew belongs to the tree stage: the clock network is left
+  # as built.
 
   # Hold is repaired with scan_en free, so the shift paths into the scan
   # inputs are covered.

@@ -255,7 +255,13 @@ set_io_pin_constraint -region left:* -pin_names [ports_matching {adc_*}]
 set_io_pin_constraint -region right:$feat_ly-$feat_uy -pin_names [ports_matching {feat_*}]
 set_io_pin_constraint -region top:$west_lx-$west_ux -pin_names [ports_matching {apb_*}]
 set_io_pin_constraint -region bottom:$west_lx-$west_ux \
-  -pin_names [ports_matching {clk_* rst_* scan_* test_mode}]
+  -pin_names [ports_matching {clk_apb rst_* scan_* test_mode}]
+
+# The clk_core port sits under the column gap, so its trunk runs straight up
+# the channel to the root of the tree in the middle of the registers.
+set gap_x [expr { double($gap_lx + $column_e) / 2 / $dbu }]
+set_io_pin_constraint -region bottom:[expr { $gap_x - 4 }]-[expr { $gap_x + 4 }] \
+  -pin_names [ports_matching {clk_core}]
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2
 
