@@ -505,7 +505,7 @@ proc tree_nodes { clock } {
 # is within tolerance of the median of its level. Every level is then
 # balanced on its own, and the levels above see the same delay below each of
 # their sinks.
-proc size_for_skew { clock passes tolerance slew_limit } {
+proc size_for_skew { clock passes tolerance slew_limit { estimate placement } } {
   set ladder $::env(CTS_SIZE_LADDER)
   set nodes [tree_nodes $clock]
   set classes [dict create]
@@ -526,7 +526,9 @@ proc size_for_skew { clock passes tolerance slew_limit } {
       continue
     }
     for { set pass 1 } { $pass <= $passes } { incr pass } {
-      estimate_parasitics -placement
+      if { $estimate ne "" } {
+        estimate_parasitics -$estimate
+      }
       set delays [dict create]
       foreach name [dict get $classes $class] {
         set sum 0.0

@@ -36,6 +36,16 @@ estimate_parasitics -global_routing
 # an hour without ending (route-6, first attempt), so it aims 40% below the
 # limit here, as on route-5. The ECO repairs the rest on the extraction.
 global_route -start_incremental
+
+# The tree stage sized the clock buffers on placement estimates, and the
+# routed ones put the registers 0.11 ns further apart (tree-1.1 trial), so
+# the levels are balanced again here.
+source $::env(FLOW_SCRIPTS)/clock_tree.tcl
+foreach clock {clk_core clk_apb} {
+  size_for_skew $clock $::env(CTS_SIZING_PASSES) $::env(CTS_SIZING_TOLERANCE) \
+    $::env(CTS_SLEW_LIMIT) global_routing
+}
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 40 -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
