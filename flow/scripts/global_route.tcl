@@ -39,11 +39,13 @@ global_route -start_incremental
 
 # The tree stage sized the clock buffers on placement estimates, and the
 # routed ones put the registers 0.11 ns further apart (tree-1.1 trial), so
-# the levels are balanced again here.
+# the levels are balanced again here. The routed estimates stay as they are
+# during the incremental route, since a second estimate there leaves the
+# parasitics inconsistent (EST-0104).
 source $::env(FLOW_SCRIPTS)/clock_tree.tcl
 foreach clock {clk_core clk_apb} {
   size_for_skew $clock $::env(CTS_SIZING_PASSES) $::env(CTS_SIZING_TOLERANCE) \
-    $::env(CTS_SLEW_LIMIT) global_routing
+    $::env(CTS_SLEW_LIMIT) ""
 }
 
 unset_case_analysis [get_ports {scan_en test_mode}]
