@@ -148,13 +148,6 @@ if { $open > 0 } {
   repair_design -slew_margin 40 -cap_margin $::env(CAP_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-  # The clock levels are balanced once more on the extraction, by sizing.
-  source $::env(FLOW_SCRIPTS)/clock_tree.tcl
-  foreach clock {clk_core clk_apb} {
-    size_for_skew $clock $::env(CTS_SIZING_PASSES) $::env(CTS_SIZING_TOLERANCE) \
-      $::env(CTS_SLEW_LIMIT) ""
-  }
-
   # Every repair works on the extraction of the routed database. Sizing keeps
   # each net's pins, so its parasitics stay valid, and new nets are only the
   # short ones beside a hold cell or design-repair buffer. Route-2 repaired

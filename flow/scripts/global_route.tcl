@@ -37,17 +37,6 @@ estimate_parasitics -global_routing
 # limit here, as on route-5. The ECO repairs the rest on the extraction.
 global_route -start_incremental
 
-# The tree stage sized the clock buffers on placement estimates, and the
-# routed ones put the registers 0.11 ns further apart (tree-1.1 trial), so
-# the levels are balanced again here. The routed estimates stay as they are
-# during the incremental route, since a second estimate there leaves the
-# parasitics inconsistent (EST-0104).
-source $::env(FLOW_SCRIPTS)/clock_tree.tcl
-foreach clock {clk_core clk_apb} {
-  size_for_skew $clock $::env(CTS_SIZING_PASSES) $::env(CTS_SIZING_TOLERANCE) \
-    $::env(CTS_SLEW_LIMIT) ""
-}
-
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 40 -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -64,6 +53,17 @@ repair_timing -setup -setup_margin 0 \
 # Hold is left to the clock tree stage and to the ECO on extracted wires.
 # Repaired here, it spent over 15 minutes at -0.166 ns on one scan input
 # (u_feature_out.width_s14[7]/SCD) without improving it.
+
+# The tree stage sized the clock buffers on placement estimates, and the
+# routed ones put the registers 0.11 ns further apart (tree-1.1 trial), so
+# the levels are balanced again here, on the estimates read before the
+# incremental route. It comes after the repairs, which stop with EST-0104
+# once a cell has been swapped outside them.
+source $::env(FLOW_SCRIPTS)/clock_tree.tcl
+foreach clock {clk_core clk_apb} {
+  size_for_skew $clock $::env(CTS_SIZING_PASSES) $::env(CTS_SIZING_TOLERANCE) \
+    $::env(CTS_SLEW_LIMIT) ""
+}
 
 detailed_placement
 check_placement -verbose
