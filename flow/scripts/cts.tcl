@@ -8,6 +8,14 @@ load_stage $::env(BUILD_DIR)/7_place.odb
 source $::env(FLOW_SCRIPTS)/clock_tree.tcl
 source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 
+# The platform's clock wire has 2.49 ohm/um, over five times the extracted
+# 0.44 ohm/um, and a tree sized on it came out 0.11 ns wider at global
+# route (tree-1.1 trial). The tree is built and sized on the layer values
+# fitted to extraction (wire_rc.tcl), at 0.93 of the mean Metal2 to Metal4
+# capacitance per micron.
+set_wire_rc -clock -corner slow -resistance 0.44e-3 -capacitance [expr { 1.379e-4 * 1.12 }]
+set_wire_rc -clock -corner fast -resistance 0.44e-3 -capacitance [expr { 1.379e-4 * 0.88 }]
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------

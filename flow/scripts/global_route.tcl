@@ -54,17 +54,6 @@ repair_timing -setup -setup_margin 0 \
 # Repaired here, it spent over 15 minutes at -0.166 ns on one scan input
 # (u_feature_out.width_s14[7]/SCD) without improving it.
 
-# The tree stage sized the clock buffers on placement estimates, and the
-# routed ones put the registers 0.11 ns further apart (tree-1.1 trial), so
-# the levels are balanced again here, on the estimates read before the
-# incremental route. It comes after the repairs, which stop with EST-0104
-# once a cell has been swapped outside them.
-source $::env(FLOW_SCRIPTS)/clock_tree.tcl
-foreach clock {clk_core clk_apb} {
-  size_for_skew $clock $::env(CTS_SIZING_PASSES) $::env(CTS_SIZING_TOLERANCE) \
-    $::env(CTS_SLEW_LIMIT) ""
-}
-
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion
