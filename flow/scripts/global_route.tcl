@@ -71,8 +71,8 @@ check_antennas -report_file $::env(BUILD_DIR)/reports/9_antennas.txt
 # ----------------------------------------------------------------------------
 
 # Where the H-tree and tap nets run round the macros, the routed estimates
-# put the clock gates 0.33 ns apart, against 0.1 ns on placement's (tree-1.1
-# trial). The clock levels are sized again on these estimates, after the
+# put the clock gates 0.33 ns apart, against 0.22 ns on placement's
+# (tree-1.1 trial). The clock levels are sized again on these estimates, after the
 # repairs, which stop with EST-0104 once a cell has been swapped outside
 # them.
 source $::env(FLOW_SCRIPTS)/clock_tree.tcl
