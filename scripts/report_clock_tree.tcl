@@ -37,6 +37,14 @@ set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
 # Name classes in match order, so the tree builder's numbered buffers come
 # after the named ones that also start with clkbuf_.
 set name_classes {
+    clkbuf_h<n>*    {^clkbuf_h\d+_}
+    clkbuf_repeat*  {^clkbuf_repeat_}
+    clkbuf_trunk*   {^clkbuf_trunk_}
+    clkbuf_tap*     {^clkbuf_tap_}
+    clkbuf_local*   {^clkbuf_local_}
+    clkbuf_gate*    {^clkbuf_gate_}
+    clkbuf_free*    {^clkbuf_free_}
+    clkbuf_mid*     {^clkbuf_mid_}
     clkbuf_regs*    {^clkbuf_regs_}
     clkbuf_leaf*    {^clkbuf_leaf_}
     clkbuf_balance* {^clkbuf_balance_}
