@@ -67,26 +67,6 @@ check_placement -verbose
 check_antennas -report_file $::env(BUILD_DIR)/reports/9_antennas.txt
 
 # ----------------------------------------------------------------------------
-# Clock balance on the routes
-# ----------------------------------------------------------------------------
-
-# Where the H-tree and tap nets run round the macros, the routed estimates
-# put the clock gates 0.33 ns apart, against 0.22 ns on placement's
-# (tree-1.1 trial). The clock levels are sized again on these estimates, after the
-# repairs, which stop with EST-0104 once a cell has been swapped outside
-# them.
-source $::env(FLOW_SCRIPTS)/clock_tree.tcl
-estimate_parasitics -global_routing
-global_route -start_incremental
-foreach clock {clk_core clk_apb} {
-  size_for_skew $clock $::env(CTS_SIZING_PASSES) $::env(CTS_SIZING_TOLERANCE) \
-    $::env(CTS_SLEW_LIMIT) ""
-}
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $congestion
-
-# ----------------------------------------------------------------------------
 # Overflow
 # ----------------------------------------------------------------------------
 
