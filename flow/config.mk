@@ -175,5 +175,11 @@ export DRT_ANTENNA_ROUNDS   = 3
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUNDS      = 6
 
+# clk_core register skew in ns, with the late derate, above which an ECO
+# round sizes the tree's levels again on the extraction. The release target
+# is 0.35 ns without the derate (0.368 ns with it); the limit leaves margin
+# for the rerouted clock nets.
+export ECO_SKEW_LIMIT  = 0.330
+
 # Plain fill only, since the kit's decap cells can break M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -160,6 +160,7 @@ eco: route
 	$(RUN_STAGE) 11_final $(BUILD_DIR)/11_final.odb \
 	  $(BUILD_DIR)/10_route.odb $(COMMON) $(FLOW_SCRIPTS)/fastroute.tcl \
 	  $(FLOW_SCRIPTS)/wire_rc.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl \
+	  $(FLOW_SCRIPTS)/clock_tree.tcl \
 	  -- $(SUBMAKE) -f $(SCANRX_ROOT)/flow/flow.mk do-eco
 
 do-eco:

@@ -470,6 +470,8 @@ proc build_clock_tree { clock } {
 # Skew by sizing
 # ----------------------------------------------------------------------------
 
+# Each tree buffer with its parent and the register pins below it. Antenna
+# diodes that the route adds on clock nets are left out.
 proc tree_nodes { clock } {
   set block [ord::get_db_block]
   set nodes [dict create]
@@ -489,7 +491,8 @@ proc tree_nodes { clock } {
         lappend queue [list [[$inst findITerm X] getNet] $name]
       } elseif { [string match *lgcp* [[$inst getMaster] getName]] } {
         lappend queue [list [[$inst findITerm GCLK] getNet] $parent]
-      } elseif { ![[$inst getMaster] isBlock] } {
+      } elseif { ![[$inst getMaster] isBlock]
+                 && ![string match *antenna* [[$inst getMaster] getName]] } {
         set pin "$name/[[$iterm getMTerm] getName]"
         for { set node $parent } { $node ne "" } { set node [dict get $nodes $node parent] } {
           dict set nodes $node flops [concat [dict get $nodes $node flops] [list $pin]]

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 load_stage $::env(ECO_INPUT)
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
 source $::env(FLOW_SCRIPTS)/wire_rc.tcl
+source $::env(FLOW_SCRIPTS)/clock_tree.tcl
 
 set block [ord::get_db_block]
 file mkdir $::env(BUILD_DIR)/reports
@@ -33,8 +34,24 @@ foreach command {
   tee -append -file $report $command
 }
 
+# Register skew of clk_core, latest minus earliest late arrival at the flop
+# clock pins, SRAMs left out, in ns with the late derate.
+proc register_skew { clock } {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr { [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] }]
+}
+set skew [register_skew clk_core]
+puts [format "clk_core register skew on the extraction: %.3f ns" $skew]
+
 # The timer gives slack in seconds.
 set found [list \
+  skew        [expr { $skew > $::env(ECO_SKEW_LIMIT) }] \
   setup       [expr { [sta::worst_slack_cmd max] < 0 }] \
   hold        [expr { [sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) * 1e-9 }] \
   slew        [sta::max_slew_violation_count] \
@@ -136,6 +153,35 @@ if { $open > 0 } {
 
   remove_fillers
   global_route -start_incremental
+
+  # The tree is sized on placement parasitics at its stage. Routed round
+  # the macros, its upper nets differ in length, and the extraction of the
+  # routed database is the first that shows the balance that sign-off
+  # reads. Where the register skew is over the limit, the levels are sized
+  # again on it, from the leaves up, without adding any buffer. Each
+  # resized buffer keeps its nets, so their parasitics stay valid until the
+  # router runs again.
+  # Sizing that leaves the skew no better is undone.
+  if { $skew > $::env(ECO_SKEW_LIMIT) } {
+    set tree_masters [dict create]
+    foreach inst [$block getInsts] {
+      if { [string match clkbuf_* [$inst getName]] } {
+        dict set tree_masters [$inst getName] [[$inst getMaster] getName]
+      }
+    }
+    size_for_skew clk_core $::env(CTS_SIZING_PASSES) $::env(CTS_SIZING_TOLERANCE) \
+      $::env(CTS_SLEW_LIMIT) ""
+    set sized [register_skew clk_core]
+    puts [format "clk_core register skew after sizing: %.3f ns" $sized]
+    if { $sized >= $skew } {
+      dict for {name master} $tree_masters {
+        if { [[[$block findInst $name] getMaster] getName] ne $master } {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        }
+      }
+      puts [format "clk_core sizing undone, skew %.3f ns" [register_skew clk_core]]
+    }
+  }
 
   # Earlier repairs can leave a driver over the fanout limit of 8 (route-3,
   # before its ECO: ten flop outputs with 9 to 16 loads), and a moved clock
