@@ -128,6 +128,8 @@ module facet_timing (
     logic [11:0] whole_skipped;
     logic [14:0] elapsed_step;
     logic [13:0] elapsed_advanced;
+    logic [10:0] half_less;
+    logic [12:0] timeout_less;
     logic        half_reached;
     logic        flagged;
     logic        accept;
@@ -147,29 +149,46 @@ module facet_timing (
         if (!rst_n) begin
             ref_whole     <= PERIOD_RESET[19:8];
             timeout_limit <= {1'b0, PERIOD_RESET[19:8]} + {2'b00, PERIOD_RESET[19:9]};
+            half_less     <= PERIOD_RESET[19:9] - 11'd1;
+            timeout_less  <= {1'b0, PERIOD_RESET[19:8]} + {2'b00, PERIOD_RESET[19:9]} - 13'd1;
         end else if (accept) begin
             ref_whole     <= whole_started;
             timeout_limit <= {1'b0, whole_started} + {2'b00, whole_started[11:1]};
+            half_less     <= whole_started[11:1] - 11'd1;
+            timeout_less  <= {1'b0, whole_started} + {2'b00, whole_started[11:1]} - 13'd1;
         end else if (timeout) begin
             ref_whole     <= whole_skipped;
             timeout_limit <= {1'b0, whole_skipped} + {2'b00, whole_skipped[11:1]};
+            half_less     <= whole_skipped[11:1] - 11'd1;
+            timeout_less  <= {1'b0, whole_skipped} + {2'b00, whole_skipped[11:1]} - 13'd1;
         end else begin
             ref_whole     <= whole_same;
             timeout_limit <= {1'b0, whole_same} + {2'b00, whole_same[11:1]};
+            half_less     <= whole_same[11:1] - 11'd1;
+            timeout_less  <= {1'b0, whole_same} + {2'b00, whole_same[11:1]} - 13'd1;
         end
     end
 
     assign elapsed_step = {1'b0, elapsed} + 15'd1;
 
+    // The start and timeout tests compare elapsed with registered limits
+    // less one, not elapsed + 1 with the limits, so that the increment of
+    // elapsed is off the path into accept and timeout, which bound setup
+    // after routing (elapsed to inc_next, 22 endpoints). elapsed + 1 >= L
+    // holds exactly when L is 0 or elapsed >= L - 1, and at elapsed = 3FFF
+    // the saturated count is at least any 13-bit timeout limit, as elapsed
+    // is at least that limit less one.
+
     // Accepted or doubled start
-    assign half_reached = elapsed_step >= {4'd0, ref_whole[11:1]};
+    assign half_reached = (ref_whole[11:1] == 11'd0) | (elapsed >= {3'd0, half_less});
     assign flagged      = valid_s0 & sos_s0;
     assign accept       = flagged & (~locked | half_reached);
     assign reject       = flagged & locked & ~half_reached;
 
     // Missing start
     assign elapsed_advanced = elapsed_step[14] ? 14'h3FFF : elapsed_step[13:0];
-    assign timeout          = valid_s0 & locked & ~accept & (elapsed_advanced >= {1'b0, timeout_limit});
+    assign timeout          = valid_s0 & locked & ~accept &
+                              ((timeout_limit == 13'd0) | (elapsed >= {1'b0, timeout_less}));
 
     // -----------------------------------------------------------------------
     // Accumulator loop
