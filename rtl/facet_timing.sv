@@ -353,8 +353,8 @@ module facet_timing (
     // -----------------------------------------------------------------------
 
     logic [4:0]  time_offset;
-    logic [22:0] interval;
-    logic [22:0] interval_reg;
+    logic [24:0] error_offset;
+    logic [24:0] error_next;
     logic [2:0]  update_facet;
     logic [19:0] update_base;
     logic        update_pending;
@@ -365,12 +365,19 @@ module facet_timing (
     logic [19:0] loop_period;
     logic [19:0] write_period;
 
-    // Measured interval, never below 16 and held in 23 unsigned bits
-    assign time_offset = {1'b0, t_last} - {1'b0, sos_time_s0};
-    assign interval    = {elapsed_step, 8'h00} + {{14{time_offset[4]}}, time_offset, 4'h0};
+    // Error of the ending line, the measured interval less its facet's
+    // period, registered at the start. The interval, (elapsed + 1) x 256 +
+    // 16 x time_offset, lies between 16 and 2^22 + 240, so the error is
+    // exact in 25 bits as elapsed x 256 plus an offset that does not wait
+    // for elapsed. Registering the difference, not the interval, takes one
+    // 25-bit carry chain off the period loop, which bound setup after
+    // global route (interval_reg to period_reg, 160 endpoints).
+    assign time_offset  = {1'b0, t_last} - {1'b0, sos_time_s0};
+    assign error_offset = 25'd256 + {{16{time_offset[4]}}, time_offset, 4'h0} - {5'd0, period[line_facet]};
+    assign error_next   = {3'd0, elapsed, 8'h00} + error_offset;
 
     always_ff @(posedge line_clk) begin
-        interval_reg <= interval;
+        period_error <= error_next;
         update_facet <= line_facet;
         update_base  <= period[line_facet];
     end
@@ -394,7 +401,6 @@ module facet_timing (
     assign update_apply = update_pending & ~period_write;
 
     // New period
-    assign period_error = {2'b00, interval_reg} - {5'd0, update_base};
     assign period_step  = $signed(period_error) >>> loop_shift;
     assign loop_period  = clamp_period({5'd0, update_base} + period_step);
 
