@@ -287,6 +287,97 @@ proc tree_clone_gate { gate serial } {
   return $clone
 }
 
+# An L-shaped wire from one point to another, either way round, that
+# crosses no macro box, or an empty list.
+proc tree_segment_clear { x1 y1 x2 y2 } {
+  foreach box $::tree_boxes {
+    lassign $box lx ly ux uy
+    if { max($x1, $x2) > $lx && min($x1, $x2) < $ux && max($y1, $y2) > $ly && min($y1, $y2) < $uy } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc tree_clear_path { from to } {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  return [expr { ([tree_segment_clear $x1 $y1 $x1 $y2] && [tree_segment_clear $x1 $y2 $x2 $y2])
+                 || ([tree_segment_clear $x1 $y1 $x2 $y1] && [tree_segment_clear $x2 $y1 $x2 $y2]) }]
+}
+
+# A node of the H-tree goes where its wires to its children are equally
+# long. Box centres moved out of the macros left one pair of H-tree wires
+# at 98 and 461 um (tree-1.1 build, extraction after detailed route), which
+# no sizing below could make up. Points on a grid round the children's
+# midpoint are tried: outside the macros, with a clear L-shaped path to
+# each child, the least difference of lengths first, then the least total.
+proc tree_balanced_point { children fallback } {
+  if { [llength $children] < 2 } {
+    return $fallback
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr { 10 * $dbu }]
+  set reach 60
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [tree_centre $children] mx my
+  set best ""
+  set open ""
+  for { set i -$reach } { $i <= $reach } { incr i } {
+    set x [expr { $mx + $i * $step }]
+    if { $x < [$core xMin] || $x > [$core xMax] } {
+      continue
+    }
+    for { set j -$reach } { $j <= $reach } { incr j } {
+      set y [expr { $my + $j * $step }]
+      if { $y < [$core yMin] || $y > [$core yMax] } {
+        continue
+      }
+      if { [tree_legal_point $x $y] ne [list $x $y] } {
+        continue
+      }
+      set lengths [lmap child $children {
+        expr { abs([lindex $child 0] - $x) + abs([lindex $child 1] - $y) } }]
+      set spread [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] }]
+      set total [tcl::mathop::+ {*}$lengths]
+      # Spread is counted in steps, so that within one step the shorter
+      # total wins.
+      set cost [list [expr { $spread / $step }] $total]
+      if { $open eq "" || [lindex $cost 0] < [lindex $open 0]
+           || ([lindex $cost 0] == [lindex $open 0] && $total < [lindex $open 1]) } {
+        set open [list {*}$cost $x $y]
+      }
+      if { $best ne "" && ([lindex $cost 0] > [lindex $best 0]
+                           || ([lindex $cost 0] == [lindex $best 0] && $total >= [lindex $best 1])) } {
+        continue
+      }
+      set clear 1
+      foreach child $children {
+        if { ![tree_clear_path [list $x $y] [lrange $child 0 1]] } {
+          set clear 0
+          break
+        }
+      }
+      if { $clear } {
+        set best [list {*}$cost $x $y]
+      }
+    }
+  }
+  # Where no point has a clear path to every child, the best balanced point
+  # outside the macros is taken.
+  set note ""
+  if { $best eq "" } {
+    set best $open
+    set note ", no clear path"
+  }
+  if { $best eq "" } {
+    return $fallback
+  }
+  puts [format "H-tree node over %d children: spread %.0f um, wire %.0f um%s" [llength $children] \
+          [expr { double([lindex $best 0]) * $step / $dbu }] [expr { double([lindex $best 1]) / $dbu }] $note]
+  return [lrange $best 2 3]
+}
+
 # The box is halved along its longer side down to the taps. Each tap drives
 # local buffers over the sinks in its box, so every sink sits the same number
 # of cells below the root. Halves without sinks are left out.
@@ -319,7 +410,8 @@ proc tree_htree { sinks box level levels fanout } {
         lappend children [tree_htree $part $half [expr { $level + 1 }] $levels $fanout]
       }
     }
-    set node [tree_buffer $master "clkbuf_h${level}_[incr ::tree_serial]" $children $centre]
+    set node [tree_buffer $master "clkbuf_h${level}_[incr ::tree_serial]" $children \
+                [tree_balanced_point $children $centre]]
   }
   dict lappend ::tree_levels $level $node
   return $node
