@@ -23,7 +23,9 @@ every one of them.
    scripts/check_floorplan.tcl       placed database with one macro turned to R90    5 items failed, exit 1; row gap item
                                      and feat_valid moved to the north edge; the     failed (1.26 um found), exit 2
                                      row gap setting at 0 against route-4's
-                                     placement
+                                     placement; release 1.0.1's placement, with      pin sides failed (clk_core misplaced),
+                                     clk_core at the south-west corner, once the     1 of 48 failed, exit 1
+                                     port was required under the column gap
    flow check of unconstrained       functional SDC without the bound on the reset   stage stopped, both synchronizer inputs
    endpoints (settings.tcl)          ports                                           listed
    generated files current           one line appended to a case file                diff shown, step failed

@@ -125,6 +125,8 @@ if { [array size macro] == 7 } {
   set gap [expr { double($east_x - $west_x - $bank_width) / $dbu }]
   expect { abs($gap - $::env(MACRO_COLUMN_GAP)) < 0.01 } "column gap" [format "%.2f um" $gap]
   set west_edge [expr { $west_x - $halo }]
+  set gap_left [expr { $west_x + $bank_width }]
+  set gap_right $east_x
   set band_s_low [expr { $south_top + $halo }]
   set band_s_high [expr { $slot1_y - $halo }]
 } else {
@@ -256,7 +258,10 @@ foreach bterm [$block getBTerms] {
     set ok [expr { $side eq "east" && $y > $band_s_low && $y < $band_s_high }]
   } elseif { [string match apb_* $name] } {
     set ok [expr { $side eq "north" && $x < $west_edge }]
-  } elseif { [regexp {^(clk_core|clk_apb|rst_core_n|rst_apb_n|scan_en|test_mode|scan_in\[\d\]|scan_out\[\d\])$} $name] } {
+  } elseif { $name eq "clk_core" } {
+    # Under the column gap, below the root of the tree
+    set ok [expr { $side eq "south" && $x > $gap_left && $x < $gap_right }]
+  } elseif { [regexp {^(clk_apb|rst_core_n|rst_apb_n|scan_en|test_mode|scan_in\[\d\]|scan_out\[\d\])$} $name] } {
     set ok [expr { $side eq "south" && $x < $west_edge }]
   } else {
     set ok 0
