@@ -18,7 +18,9 @@ ports is given in "Talkeetna-ScanRx block specification".
    ==================  ===  =====  ========  =====  =====================================
    Port                Dir  Width  Clock     Edge   Meaning
    ==================  ===  =====  ========  =====  =====================================
-   clk_core            in   1      -         south  core and ADC sample clock, 115 MHz
+   clk_core            in   1      -         south  core and ADC sample clock, 115 MHz,
+                                                    under the gap between the macro
+                                                    columns
    clk_apb             in   1      -         south  APB clock, 50 MHz
    rst_core_n          in   1      async     south  core reset, active low
    rst_apb_n           in   1      async     south  APB reset, active low

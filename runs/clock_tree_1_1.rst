@@ -106,12 +106,204 @@ database reached 0.348 ns, but routing the resized nets again took the
 balance back. Sizing inside the repair block of the global route stopped
 the next repair with EST-0104.
 
-5. Open
+5. Attempts through detailed route
+==================================
+
+Each attempt below was a clean build of a commit of the ``tree-1.1`` work
+(``make signoff`` from a clean clone, with ``build/`` a link to an empty
+folder under /var/cache/scanrx-build, 8 threads per tool), stopped once it
+had shown its figures, or a stage run by hand on such a build's database.
+Extraction means the flow's own extraction of the routed database at the
+start of the first ECO round. Figures are at the slow corner with the late
+derate; sign-off reports 0.952 times the arrivals and the skew.
+
+.. table:: Skew attempts after routing
+
+   ==============================================  ===================  ======  =====  ==========
+   Attempt (build, commit)                         Parasitics           Mean    Skew   Setup (ns)
+   ==============================================  ===================  ======  =====  ==========
+   1. levels sized again at global route           global route         2.339   0.607  -0.793
+      (tree11, 8e39ed6)                            extraction           2.391   0.602  -0.687
+                                                   after 2 ECO rounds                  -0.495
+   2. tree stage sizing only                       global route         2.304   0.479  -0.640
+      (rel11a, bb7b2ef)                            extraction           2.361   0.494  -0.591
+   3. levels sized again on the extraction in      extraction           2.361   0.494
+      the first ECO round (rel11b, 6a91f68)        after sizing                 0.489
+   4. balanced H-tree nodes and both RTL           global route         2.793   0.471  -0.633
+      changes of section 6 (rel11d, 3b66df2)       extraction           2.671   0.399  -0.204
+                                                   after sizing                 0.368
+   ==============================================  ===================  ======  =====  ==========
+
+Attempt 1 kept the global-route sizing of section 4; after two ECO rounds
+24 setup endpoints were still under zero, 22 of them
+u_facet_timing.elapsed[1] to inc_next[*], and the ECO's sizing no longer
+moved them. The same sizing, run by hand on attempt 1's routed database and
+extraction without routing again, took the skew from 0.602 to 0.482 ns and
+the worst setup from -0.687 to -0.426 ns. Attempt 3 put that sizing into
+the ECO; on its own build it reached 0.489 ns, since the levels' medians
+were already close and the spread came from above the taps.
+
+Read on attempt 2's extraction, the register arrivals fell into two groups
+(2.30 to 2.40 ns and 2.45 to 2.55 ns), and the tap inputs spread over
+0.27 ns: one H-tree node sat 98 um from one child and 461 um from the
+other, where box centres had been moved out of the macros, and the east
+H-tree net took 2,772 um of route guides for two sinks. Sizing below the
+taps cannot make that up. On a build of commit 43867f5 (rel11c, the first
+RTL change of section 6), stopped after global route, the trunk net took
+3,182 um of guides for a 495 um span, and the mean at global route rose to
+2.804 ns.
+
+The tree builder then places each H-tree node where its wires to its
+children are equally long, with an L-shaped path clear of the macros to
+each child where one exists (``tree_balanced_point`` in
+``flow/scripts/clock_tree.tcl``). Run by hand on the placement of the
+rel11c build through the tree stage and global route:
+
+.. table:: Balanced H-tree nodes, global route, fitted estimates
+
+   ==============================================  ======  =====  ==========
+   Tree                                            Mean    Skew   Setup (ns)
+   ==============================================  ======  =====  ==========
+   box centres (rel11c)                            2.804   0.440  -0.716
+   balanced, box centre where no path is clear     2.346   0.276  -0.812
+   balanced, best balanced point where no path     2.256   0.313  -0.715
+   is clear (commit 3b66df2)
+   ==============================================  ======  =====  ==========
+
+6. Setup at its cause
+=====================
+
+On attempt 1's database after one ECO round, 22 of the 24 setup endpoints
+under zero were u_facet_timing.elapsed[1] to inc_next[*], and the other two
+u_facet_timing.acc[18] to u_resampler.coef_s2. Two RTL changes, each with
+its reason in its commit, take a carry chain off each of the two facet
+loops:
+
+- commit 43867f5: the start and timeout tests compare elapsed with
+  registered limits less one instead of elapsed + 1 with the limits, so the
+  14-bit increment is off the path to accept, timeout and inc_next.
+- commit d685850: the period loop registers the error (interval less the
+  facet's period) at the start instead of the interval, so the loop keeps
+  one 25-bit addition between its registers.
+
+Each computes the same values as before, by the arithmetic given in its
+commit message; no formal equivalence between the two RTL versions was
+run. The bench (12 of 12 runs), the
+coverage and the mutants of the sign-off command's function group passed
+on each (mutants 28 of 30 over all modules and 19 of 20 in control logic;
+the new survivor 30 stands on the changed timeout line: forcing
+``valid_s0 & locked & ~accept`` to 1 is not caught by the locked bench).
+After the first change, the elapsed paths left the list at global route,
+and the period loop held 160 of the 215 endpoints under zero there. After
+the second (attempt 4), placement closed at +0.045 ns (release 1.0.1:
+-0.068 ns), and at global route the 90 endpoints under zero were spread
+over u_apb_bridge to u_halo_width (11, worst -0.633 ns from threshold[2] to
+width_s12), u_apb_bridge to u_facet_timing (33), u_facet_timing to
+u_resampler (34, acc to coef_s2) and u_facet_timing itself (12, divisor to
+quotient), with 14.6 ns of TNS against 88.6 ns on the rel11c build.
+
+
+
+7. Attempt 4 through the ECO
+============================
+
+The clean build of commit 3b66df2 (rel11d) ran ``make signoff`` in one
+piece from a clean clone at 8 threads per tool, from 15:20 to the end of
+its six ECO rounds; its stages and figures are listed below. Setup is at
+the slow corner, hold at the fast corner with scan_en free. Placement and
+the tree stage rest on placement parasitics, global route on the fitted
+estimates, the rest on the flow's extraction of each round's input.
+
+.. table:: Attempt 4 by stage
+
+   ================  ========  ========  =========  =====  =====  ==========
+   Stage             WNS (ns)  TNS (ns)  Hold (ns)  Mean   Skew   Time
+   ================  ========  ========  =========  =====  =====  ==========
+   placement         +0.045    0         -0.677                   296 s
+   tree stage        +0.183    0         +0.098                   459 s
+   global route      -0.633    -14.6     -0.022     2.793  0.471  589 s
+   detailed route    -0.204    -2.54     +0.026     2.671  0.399  1448 s
+   ECO round 2       -0.205    -1.75     +0.037            0.369
+   ECO round 3       -0.118    -0.255    +0.052            0.363
+   ECO rounds 4, 5   -0.115    -0.245    +0.054     2.679  0.361
+   ================  ========  ========  =========  =====  =====  ==========
+
+Mean and skew are the clk_core register arrivals with the late derate
+(sign-off reports 0.952 times them: a mean of about 2.55 ns and a skew of
+about 0.344 ns at round 4). The ECO sized the tree's levels on the
+extraction in rounds 1 and 2 (0.399 to 0.368 ns and 0.369 to 0.361 ns) and
+undid the sizing in rounds 3 to 5, where it gave no better skew. The tree
+kept its cells through the ECO: 241 sg13g2_buf_16, 154 buf_8, 603 buf_4,
+116 buf_2 and 30 buf_1 on clk_core and clk_apb, and 118 clock gates, with
+no delay chain, dummy load or useful-skew buffer (release 1.0.1: 2,444
+buf_16 and 294 dummy loads). The netlist after round 3 holds 108 hold delay
+cells (95 from the tree stage's repair, 13 from the ECO), against 1,280 in
+release 1.0.1's final netlist. The scan chains, re-stitched by clock leaf
+after the tree, join flops of one leaf in 4,249 shift hops, against 1,645
+before.
+
+The ECO stopped improving setup at -0.115 ns: every endpoint under zero is
+u_facet_timing.acc to u_resampler.coef_s2 (coef_s2[24] worst), and the
+ECO's sizing found nothing more to change from round 4 on.
+
+The sign-off command's slack, clocks and power checks were run on the
+final database alone (``signoff run signoff/scanrx.toml --only
+power,slack,clocks``, folder /var/cache/scanrx-build/rel11d-partial; a
+partial run, so no sign-off). Their figures stand beside release 1.0.1's
+below.
+
+.. table:: Attempt 4 against release 1.0.1, sign-off figures
+
+   =============================================  ===============  ===============
+   Figure                                         Release 1.0.1    Attempt 4
+   =============================================  ===============  ===============
+   clk_core mean register insertion, slow         3.392 ns         2.552 ns
+   clk_core register skew, slow                   0.833 ns         0.344 ns
+   clock network power at the workload, typical   28.38 mW         6.85 mW
+   total power at the workload, typical           55.26 mW         33.59 mW
+   setup slack, slow                              +0.025 ns        -0.115 ns
+                                                                   (6 endpoints)
+   hold slack, fast, typical, slow                +0.051, +0.099,  +0.060, +0.119,
+                                                  +0.110 ns        +0.197 ns
+   clock-pin slew, typical                        148.1 ps         123.9 ps
+   port skew (check clocks)                       0.289 ns         0.166 ns
+   =============================================  ===============  ===============
+
+The slack check failed on the six coef_s2 endpoints (0.246 ns in all), and
+the clocks and power checks passed. The power figures are estimates on the
+bench's workload without glitch power. The LEF view of this build carries
+antenna areas on all 227 signal pins, and ``scripts/check_views_lef.tcl``
+passed on it (largest gate area 1.4508 um2, diffusion 0.7086 um2). This
+attempt is not signed off.
+
+8. What limits the tree and the timing
+======================================
+
+- Trunk and upper H-tree nets detour in global routing. In attempt 4 the
+  trunk net took 2,966 um of route guides for a 650 um span (0.57 ns for
+  the trunk wire and the root buffer at the slow corner after detailed
+  route, against 0.19 ns in attempt 1), and the east H-tree net 2,894 um
+  for two sinks; the mean after detailed route is 0.31 ns above attempt
+  2's. Detours came and went with the
+  congestion between builds (attempt 2 and the hand-run trials had
+  none). Routing the upper clock nets before the signal nets, or on
+  Metal5 over the macros, would hold them to their planned length.
+- The remaining spread comes from above the taps: sizing below them moved
+  the skew by 0.005 to 0.03 ns in every attempt.
+- The last setup misses are single paths whose launch and capture sit in
+  different H-tree halves (threshold[2] to width_s12 in rounds 1 and 2,
+  launch 0.36 ns after capture; acc to coef_s2 after that). The ECO repairs
+  by sizing only, without new buffers, so long wires that a repair buffer
+  would split stay as they are.
+
+9. Open
 =======
 
-The skew aim holds only on placement parasitics so far. The next trial
-must either route the upper levels before they are sized, or give the
-H-tree paths round the macros in the tree itself. The setup misses at
-global route are the u_facet_timing paths of release 1.0.1 (elapsed to
-inc_next, interval_reg to period_reg, divisor to quotient), and were not
-yet worked on.
+Release 1.1 is not cut. Of its targets, attempt 4 meets the skew (0.344
+against 0.35 ns), the clock power (6.85 against 21.3 mW), the clock-pin
+slew, hold at every corner, and has no useful-skew buffer; it misses the
+mean insertion by 0.052 ns (2.552 against 2.5 ns) and setup by 0.215 ns
+(-0.115 against +0.100 ns). The next attempt keeps the upper clock nets to
+their planned length (section 8), reads the acc to coef_s2 path at its
+cause (launch and capture insertion, common point, derate), and then runs
+the release build early in a session.

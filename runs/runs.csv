@@ -18,3 +18,8 @@ route-6 round 4,d05e27b on round 3,ECO (extracted),-0.014,-0.032,0.051,0,,,usefu
 route-6 round 5,d05e27b on round 4,ECO (extracted),-0.003,-0.006,0.049,0,,,+0.002 ns inside the session; routing took the rest back
 route-6 final,8df39fa on round 5,sign-off,0.021,0,0.046,0,0,1842194,round 6 delays flops within 0.03 ns of a miss (40 skew buffers); sign-off run route6-final on this database
 release-1.0.1,052981b,sign-off,0.025,0,0.051,0,0,1840370,clean build through make signoff in one piece; two clean builds byte for byte equal; ECO rounds 1 to 3 with the final script (rounds 4 to 6 unchanged); sign-off failed only on rebuilt against the route-6 views, which were then replaced by this build's
+tree11-a1,8e39ed6,timing ECO (stopped),-0.495,-4.945,0.038,0,,,tree-1.1 attempt 1: levels sized again at global route; extracted skew 0.602 ns with the derate; 22 of 24 setup misses elapsed to inc_next after two ECO rounds; stopped
+rel11a,bb7b2ef,timing ECO (stopped),-0.591,-9.767,-0.035,0,,1733348,tree-1.1 attempt 2: tree stage sizing only; extracted after detailed route: mean 2.361 ns and skew 0.494 ns with the derate; stopped in the first ECO round
+rel11b,6a91f68,timing ECO (stopped),,,,0,,,tree-1.1 attempt 3: levels sized again on the extraction in the first ECO round; skew 0.494 to 0.489 ns with the derate; stopped in the first ECO round
+rel11c,43867f5,global route (stopped),-0.716,-88.62,-0.058,0,,,first facet_timing change; trunk net 3182 um of guides for a 495 um span; mean 2.804 ns at global route; period loop 160 of 215 misses; stopped
+rel11d,3b66df2,timing ECO (sign-off slack clocks and power only),-0.115,-0.246,0.060,0,,,tree-1.1 attempt 4: balanced H-tree nodes and two facet_timing changes; sign-off mean 2.552 ns and skew 0.344 ns on clk_core; clock power 6.85 mW of 33.59 mW; 108 hold delay cells; six setup misses acc to coef_s2
