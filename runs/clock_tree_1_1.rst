@@ -294,7 +294,11 @@ attempt is not signed off.
   different H-tree halves (threshold[2] to width_s12 in rounds 1 and 2,
   launch 0.36 ns after capture; acc to coef_s2 after that). The ECO repairs
   by sizing only, without new buffers, so long wires that a repair buffer
-  would split stay as they are.
+  would split stay as they are. On the worst coef_s2 path (sign-off's
+  setup report of the partial run) an sg13g2_xor2_1, which the kit has in
+  that one size, drives 69 fF at 0.91 ns of slew and takes 0.80 ns; the
+  launch comes through one west H-tree half and the capture through the
+  other.
 
 9. Open
 =======
