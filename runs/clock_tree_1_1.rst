@@ -109,10 +109,13 @@ the next repair with EST-0104.
 5. Attempts through detailed route
 ==================================
 
-Each attempt below was a clean build of a commit of the ``tree-1.1`` work
+Attempts 2 to 4 were clean builds of a commit of the ``tree-1.1`` work
 (``make signoff`` from a clean clone, with ``build/`` a link to an empty
-folder under /var/cache/scanrx-build, 8 threads per tool), stopped once it
-had shown its figures, or a stage run by hand on such a build's database.
+folder under /var/cache/scanrx-build, 8 threads per tool); attempts 2 and 3
+were stopped once they had shown their figures. Attempt 1 ran ``make eco``
+in the branch's own working build, whose stages through the tree stage
+were kept from the runs of section 4. The sizing trials were run by hand on
+these builds' databases.
 Extraction means the flow's own extraction of the routed database at the
 start of the first ECO round. Figures are at the slow corner with the late
 derate; sign-off reports 0.952 times the arrivals and the skew.
