@@ -273,7 +273,16 @@ below.
    =============================================  ===============  ===============
 
 The slack check failed on the six coef_s2 endpoints (0.246 ns in all), and
-the clocks and power checks passed. The power figures are estimates on the
+the clocks and power checks passed. The full sign-off run of the same
+``make signoff`` (build/signoff/scanrx-full of rel11d) then ended as
+follows::
+
+   SIGNOFF FAIL scanrx (not signed off): 28 passed; failed: slack, rebuilt, record; not applicable: frozen, levels, faults
+
+``rebuilt`` and ``record`` compare with the committed views and
+``runs/signoff.csv`` of release 1.0.1, which this build does not replace;
+every other check passed, among them equiv and rtl on the changed RTL,
+gatesim, crossings, antenna, drc, lvs and ir. The power figures are estimates on the
 bench's workload without glitch power. The LEF view of this build carries
 antenna areas on all 227 signal pins, and ``scripts/check_views_lef.tcl``
 passed on it (largest gate area 1.4508 um2, diffusion 0.7086 um2). This
