@@ -282,7 +282,11 @@ follows::
 ``rebuilt`` and ``record`` compare with the committed views and
 ``runs/signoff.csv`` of release 1.0.1, which this build does not replace;
 every other check passed, among them equiv and rtl on the changed RTL,
-gatesim, crossings, antenna, drc, lvs and ir. The power figures are estimates on the
+gatesim, crossings, antenna, drc, lvs and ir. Every own check of ``make
+signoff`` passed on the same database: the enable and broadcast report at
+both corners, the port registers (clk_core offset 0.166 of 0.300 ns slow,
+0.080 ns fast), TopMetal2, the four-state simulation, the scan shift of
+all nine re-stitched chains (21,268 bits) and the three view checks. The power figures are estimates on the
 bench's workload without glitch power. The LEF view of this build carries
 antenna areas on all 227 signal pins, and ``scripts/check_views_lef.tcl``
 passed on it (largest gate area 1.4508 um2, diffusion 0.7086 um2). This
