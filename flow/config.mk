@@ -175,6 +175,14 @@ export DRT_ANTENNA_ROUNDS   = 3
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ROUNDS      = 6
 
+# Slew in ns at the slow corner above which a driver on a path within the
+# setup margin gets a buffer beside it in an ECO round, and that buffer.
+# On attempt 4's final database, four drivers on paths within 0.2 ns of
+# the margin were over 0.5 ns (0.64 to 1.02 ns, single-size gates on long
+# wires); the next ones were a flop output and a nand4_1 near 0.45 ns.
+export ECO_DRIVER_SLEW   = 0.50
+export ECO_DRIVER_BUFFER = sg13g2_buf_8
+
 # clk_core register skew in ns, with the late derate, above which an ECO
 # round sizes the tree's levels again on the extraction. The release target
 # is 0.35 ns without the derate (0.368 ns with it); the limit leaves margin

@@ -144,6 +144,50 @@ proc repair_hold { margin setup_reserve } {
   puts "hold cells added: $inserted; endpoints left for lack of setup slack: [lsort -unique $skipped]"
 }
 
+# A gate that the library offers in one size only (xor2_1, xnor2_1 and the
+# like) can't be sized up, and timing repair here only sizes. On attempt 4
+# of the designed tree, the six failing endpoints (u_facet_timing.acc to
+# u_resampler.coef_s2, -0.115 ns at sign-off) shared an xor2_1 that drove
+# 300 um of wire to a design-repair buffer placed at the far end: 69 fF, a
+# slew of 0.91 ns and 0.80 ns of delay, within the 40% slew margin of
+# repair_design. On each path within the setup margin, a driver whose slew
+# at the slow corner is over ECO_DRIVER_SLEW gets a buffer beside it, which
+# takes the whole net. The new wire is timed on the next round's extraction.
+proc buffer_slow_drivers { margin slew_limit cell } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      if { [get_property $pin direction] ne "output" || [get_property $pin is_port] } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { $slew > $slew_limit } {
+        dict set drivers [get_full_name $pin] $slew
+      }
+    }
+  }
+  set added 0
+  dict for {name slew} $drivers {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set serial [incr ::drive_serial]
+    puts [format "driver %s (%s) at %.3f ns of slew on %s: %s added" $name \
+      [[$inst getMaster] getName] $slew [get_full_name $net] $cell]
+    insert_buffer -buffer_cell $cell -net $net -location \
+      [lmap value [$inst getLocation] { expr { double($value) / $units }}] \
+      -buffer_name drive_${::eco_round}_$serial -net_name drive_net_${::eco_round}_$serial
+    incr added
+  }
+  puts "drivers buffered: $added"
+}
+
 if { $open > 0 } {
   set before [net_pins]
   set masters [dict create]
@@ -193,6 +237,9 @@ if { $open > 0 } {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 40 -cap_margin $::env(CAP_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  set ::drive_serial 0
+  buffer_slow_drivers $::env(SETUP_SLACK_MARGIN) $::env(ECO_DRIVER_SLEW) $::env(ECO_DRIVER_BUFFER)
 
   # Every repair works on the extraction of the routed database. Sizing keeps
   # each net's pins, so its parasitics stay valid, and new nets are only the
