@@ -341,8 +341,19 @@ module facet_timing (
         .gated_clk   (pixel_clk)
     );
 
+    // The phase register has a reset so that synthesis keeps it ahead of
+    // the coefficient ROM. Without one, Yosys merges it into the ROM's read
+    // port and registers the ROM's 72-bit row instead, which puts the ROM
+    // decode behind the phase multiplier in one cycle.
+    always_ff @(posedge pixel_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_s2 <= 5'd0;
+        end else begin
+            phase_s2 <= phase;
+        end
+    end
+
     always_ff @(posedge pixel_clk) begin
-        phase_s2 <= phase;
         xraw_s2  <= acc[31:22];
         facet_s2 <= line_facet;
         first_s2 <= first_s1;
