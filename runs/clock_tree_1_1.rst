@@ -316,8 +316,54 @@ attempt is not signed off.
   launch comes through one west H-tree half and the capture through the
   other.
 
-9. Open
-=======
+9. The coef_s2 paths at their cause
+===================================
+
+The six failing endpoints of attempt 4 end on u_resampler.coef_s2, a
+register that the RTL does not have. The resampler reads the coefficient
+ROM combinationally from the registered phase (phase_s2 in facet timing),
+and each channel registers the row as coef_s3. Yosys merged the five
+phase_s2 flops into the ROM's read port (memory_dff) and mapped the ROM
+with its row registered instead: attempt 4's synthesized netlist holds no
+phase_s2 flop and 42 coef_s2 flops on the pixel clock. The phase
+multiplier (12 by 16 bits, about 5.1 ns at the slow corner) and the ROM
+decode (about 2.4 ns) thus share one cycle. On a 32-entry case ROM of the
+same shape, Yosys kept the address flops when they had an asynchronous
+reset and merged them when they had none.
+
+Two changes followed:
+
+- commit 4715cbb: each ECO round puts an sg13g2_buf_8 beside every driver
+  on a path with less than the setup margin (0.2 ns) whose slew at the slow
+  corner is over ECO_DRIVER_SLEW (0.50 ns). The worst coef_s2 path ran
+  through an sg13g2_xor2_1, which the kit has in one size only, driving
+  300 um of wire to a design-repair buffer at the far end.
+- commit d3bb6e3 (RTL): phase_s2 gets an asynchronous reset, so synthesis
+  keeps it ahead of the ROM. The synthesized netlist then holds the five
+  phase_s2 flops and no coef_s2 flop (5,253 flops against 5,290).
+
+The ECO change alone was run by hand on attempt 4's routed database (same
+scripts and thread count as ``make``, folder
+/var/cache/scanrx-build/s16/ecotest). It buffered 16 drivers in round 1
+and 3 in round 2, and the TNS fell, but the worst path moved to the next
+branch of the same cone:
+
+.. table:: ECO inputs with the driver buffers, attempt 4's routed database
+
+   ===========  ===========================  ===========================
+   ECO round    Attempt 4 (WNS, TNS in ns)   Driver buffers (WNS, TNS)
+   ===========  ===========================  ===========================
+   1            -0.204, -2.54                -0.204, -2.54
+   2            -0.205, -1.75                -0.197, -0.570
+   3            -0.118, -0.255               -0.206, -0.693
+   ===========  ===========================  ===========================
+
+It was stopped in round 3, since the multiplier and ROM decode in one
+cycle leave the path about 7.5 ns of logic whichever branch is worst. The
+RTL change takes the ROM decode off that path.
+
+10. Open
+========
 
 Release 1.1 is not cut. Of its targets, attempt 4 meets the skew (0.344
 against 0.35 ns), the clock power (6.85 against 21.3 mW), the clock-pin

@@ -23,3 +23,4 @@ rel11a,bb7b2ef,timing ECO (stopped),-0.591,-9.767,-0.035,0,,1733348,tree-1.1 att
 rel11b,6a91f68,timing ECO (stopped),,,,0,,,tree-1.1 attempt 3: levels sized again on the extraction in the first ECO round; skew 0.494 to 0.489 ns with the derate; stopped in the first ECO round
 rel11c,43867f5,global route (stopped),-0.716,-88.62,-0.058,0,,,first facet_timing change; trunk net 3182 um of guides for a 495 um span; mean 2.804 ns at global route; period loop 160 of 215 misses; stopped
 rel11d,3b66df2,timing ECO (sign-off slack clocks and power only),-0.115,-0.246,0.060,0,,,tree-1.1 attempt 4: balanced H-tree nodes and two facet_timing changes; sign-off mean 2.552 ns and skew 0.344 ns on clk_core; clock power 6.85 mW of 33.59 mW; 108 hold delay cells; six setup misses acc to coef_s2
+eco-drive-trial,4715cbb,timing ECO (stopped in round 3),-0.206,-0.693,0.037,0,,,ECO with driver buffers on attempt 4's routed database; 16 and 3 drivers buffered in rounds 1 and 2; worst path moved to the next branch of the acc to coef_s2 cone; stopped
