@@ -16,11 +16,12 @@ macros inside. Its function, ports and registers are given in
 This sheet gives what the chip needs to place, connect, clock, test and
 time the block.
 
-Every figure below comes from release 1.0.1 (clean build of commit
-``052981b``), which one ``make signoff`` built from a clean checkout, and
+Every figure below comes from release 1.1 (clean build of commit
+``d3bb6e3``), which one ``make signoff`` built from a clean checkout, and
 from the sign-off run of that build, unless a table or sentence names
-another source. The block is signed off at release commit ``e4c3a99``
-(section 11).
+another source. The views are held at the release commit, whose sign-off
+status is given in section 11. Release 1.0.1 (release
+commit ``e4c3a99``) is the previous release.
 
 The die is 2141.76 x 1428.84 um with the core inset 11.52 um at each side
 and 7.56 um at top and bottom. ``make gds`` writes the GDS and ``make views``
@@ -54,11 +55,13 @@ below.
 =======
 
 Each interface has its own edge. The pin sides and spans below were read
-from the pin-order view of release 1.0.1, which ``flow/scripts/views.tcl``
-writes from the final database. The pin order is the same as that of
-route-6, the database of release 1.0.
+from the pin-order view of release 1.1, which ``flow/scripts/views.tcl``
+writes from the final database. Against release 1.0.1, clk_core has moved
+to x = 1302.24 um, under the gap between the macro columns, the other five
+pins of its group have moved 2.4 um east, and seven of the nine scan_out
+pins have changed places. The west, east and north edges are unchanged.
 
-.. table:: Pin sides (release 1.0.1)
+.. table:: Pin sides (release 1.1)
 
    ======  ==================================  ====  =========  ======  ========================
    Edge    Pins                                Bits  Layer      Pitch   Span along the edge
@@ -68,7 +71,9 @@ route-6, the database of release 1.0.
            adc_fl2, adc_facet
    east    feat_valid, feat_data               65    Metal3     2.1 um  y = 406.98 to 541.38 um
    north   apb_*                               81    Metal2     2.4 um  x = 279.84 to 471.84 um
-   south   clocks, resets, scan_en, test_mode  6     Metal2     2.4 um  x = 459.84 to 471.84 um
+   south   clk_core                            1     Metal2     none    x = 1302.24 um
+   south   clk_apb, resets, scan_en,           5     Metal2     2.4 um  x = 462.24 to 471.84 um
+           test_mode
    south   scan_in, scan_out                   18    Metal2     2.4 um  x = 20.64 to 61.44 um
    ======  ==================================  ====  =========  ======  ========================
 
@@ -78,29 +83,28 @@ each bit to the position that the pin-order view gives.
 
 Each signal pin of the LEF abstract gives, on its own layer, the gate area
 that a wire into it charges (ANTENNAGATEAREA) and the diffusion area that
-drains it (ANTENNADIFFAREA). In the route-6 final database each input pin
-reaches one buffer or delay cell and no diode, for 0.1092 to 0.7254 um2 of
-gate area (1.4508 um2 at clk_core and clk_apb), and each output pin is
+drains it (ANTENNADIFFAREA). In the release 1.1 final database each input
+pin reaches one buffer or delay cell and no diode, for 0.1092 to 0.7254 um2
+of gate area (1.4508 um2 at clk_core and clk_apb), and each output pin is
 driven by one sg13g2_buf_1 with 0.7086 um2 of diffusion and no other input
-on its net. The south edge,
-which the chip's clock, reset and test wiring meets, is listed below from
-east to west.
+on its net. The south edge, which the chip's clock, reset and test wiring
+meets, is listed below from east to west.
 
-.. table:: South edge pin order (release 1.0.1)
+.. table:: South edge pin order (release 1.1)
 
    ===========  =========  ===========  =========
    Pin          x (um)     Pin          x (um)
    ===========  =========  ===========  =========
-   clk_core     471.84     scan_in[0]   42.24
-   rst_apb_n    469.44     scan_out[0]  39.84
-   rst_core_n   467.04     scan_out[6]  37.44
-   scan_en      464.64     scan_out[5]  35.04
-   test_mode    462.24     scan_out[1]  32.64
-   clk_apb      459.84     scan_out[8]  30.24
-   scan_in[8]   61.44      scan_out[3]  27.84
-   scan_in[7]   59.04      scan_out[4]  25.44
-   scan_in[6]   56.64      scan_out[2]  23.04
-   scan_in[5]   54.24      scan_out[7]  20.64
+   clk_core     1302.24    scan_in[0]   42.24
+   rst_apb_n    471.84     scan_out[0]  39.84
+   rst_core_n   469.44     scan_out[4]  37.44
+   scan_en      467.04     scan_out[6]  35.04
+   test_mode    464.64     scan_out[3]  32.64
+   clk_apb      462.24     scan_out[8]  30.24
+   scan_in[8]   61.44      scan_out[2]  27.84
+   scan_in[7]   59.04      scan_out[5]  25.44
+   scan_in[6]   56.64      scan_out[7]  23.04
+   scan_in[5]   54.24      scan_out[1]  20.64
    scan_in[4]   51.84
    scan_in[3]   49.44
    scan_in[2]   47.04
@@ -113,10 +117,10 @@ east to west.
 The block owns Metal1 to Metal5 and TopMetal1. Its supply pins are the
 TopMetal1 straps of the grid, which run north to south over the full die
 height. TopMetal2 is left to the chip, and the block draws no shape on it
-(check_topmetal2.py on the release 1.0.1 GDS found 0 shapes and 0 labels
+(check_topmetal2.py on the release 1.1 GDS found 0 shapes and 0 labels
 on TopMetal2). The straps are listed below, with x as the strap centre.
 
-.. table:: TopMetal1 supply straps (release 1.0.1 LEF abstract)
+.. table:: TopMetal1 supply straps (release 1.1 LEF abstract)
 
    ====  ======  ======  =======  ==================================  ==========
    Net   Straps  Width   Pitch    Centres                             Pin shapes
@@ -162,44 +166,51 @@ the chip's share.
 
 ``clk_core`` (115 MHz) and ``clk_apb`` (50 MHz) are asynchronous. Both must
 run while either reset is asserted. Each enters on the south edge and has
-its own tree inside the block. The clk_core tree is balanced to the latest
-group of gated flops, and the SRAMs are clocked from the level that feeds
-the clock gates, so their clocks arrive 1.04 to 1.41 ns ahead of the mean
-at the slow corner. The clk_core tree also holds 139 useful-skew buffers
-(``clkbuf_skew_*``, sg13g2_buf_16), which the first three of the six ECO
-rounds added.
+its own tree inside the block. clk_core enters at x = 1302.24 um, under the
+gap between the macro columns, and clk_apb at x = 462.24 um.
+
+The clk_core tree is built level by level from the distribution of the
+registers. A trunk from the pin feeds a balanced H-tree, whose taps feed
+local drivers. These feed the clock gates, each with its own driver, and
+below them mid and leaf buffers sized from their loads. The tree has no
+delay chains, no dummy loads and no useful-skew buffers. In the
+release 1.1 final netlist every clk_core flop sits 11 cells below the pin,
+and each SRAM is clocked by a buffer at the level of the clock gates, three
+cells higher. The SRAM clocks therefore arrive up to 0.665 ns ahead of the
+mean at the slow corner. The release 1.1 sign-off measured 0.404 ns of
+clk_core register skew at the slow corner and 123.4 ps of clock-pin slew at
+the typical corner (check clocks, limit 150 ps).
 
 The insertion delay from the clock pin is listed below. The mean, the port
 registers and the SRAM clocks come from check_port_registers.tcl on the
-release 1.0.1 final database with the hand-off parasitics, and the tree
-paths from the release 1.0.1 Liberty views. The mean at the typical corner
-is 2.202 ns for clk_core and 0.664 ns for clk_apb (release 1.0.1 sign-off
+release 1.1 final database with the hand-off parasitics, and the tree
+paths from the release 1.1 Liberty views. The mean at the typical corner
+is 1.599 ns for clk_core and 0.685 ns for clk_apb (release 1.1 sign-off
 report).
 
-.. table:: Clock insertion delay in ns (release 1.0.1)
+.. table:: Clock insertion delay in ns (release 1.1)
 
    ========  ======  =====  ==============  ======  ==============  ==============
    Clock     Corner  Mean   Port registers  Offset  SRAM clocks     Tree paths
    ========  ======  =====  ==============  ======  ==============  ==============
-   clk_core  slow    3.392  3.480 to 3.681  0.289   1.981 to 2.354  1.797 to 3.967
-   clk_core  fast    1.539  1.570 to 1.710  0.171   0.905 to 1.121  0.851 to 1.902
-   clk_apb   slow    1.046  1.024 to 1.129  0.082   none            0.812 to 0.998
-   clk_apb   fast    0.455  0.446 to 0.480  0.026   none            0.387 to 0.474
+   clk_core  slow    2.438  2.265 to 2.499  0.173   1.772 to 1.962  1.532 to 2.385
+   clk_core  fast    1.106  1.021 to 1.143  0.086   0.819 to 0.916  0.751 to 1.137
+   clk_apb   slow    1.084  1.070 to 1.103  0.019   none            0.774 to 0.876
+   clk_apb   fast    0.459  0.455 to 0.466  0.006   none            0.356 to 0.402
    ========  ======  =====  ==============  ======  ==============  ==============
 
 The offset is the largest distance of a port register's arrival from the
 mean over every flop of the clock. The limit of check_port_registers.tcl is
-0.300 ns for clk_core and 0.400 ns for clk_apb. The release 1.0.1
-sign-off's own measure of the port skew, on its wider set of port
-registers, is 0.289 ns at worst against its limit of 0.500 ns (check
-clocks).
+0.300 ns for clk_core and 0.400 ns for clk_apb. The release 1.1 sign-off's
+own measure of the port skew, on its wider set of port registers, is
+0.173 ns at worst against its limit of 0.500 ns (check clocks).
 
 The port budgets count from the mean register arrival (section 5). The
 chip's tree must therefore deliver each clock to the block's pin so that
 the mean arrival above lines up with the chip's registers that face the
 block, or time the ports with the block's Liberty views in place of an
-ideal clock. The pin load is 90.8 fF on clk_core and 122.0 fF on clk_apb
-at the slow corner.
+ideal clock. The pin load is 138.0 fF on clk_core and 126.1 fF on clk_apb
+at the slow corner (release 1.1 Liberty views).
 
 5. Port timing
 ==============
@@ -219,7 +230,7 @@ registers. Each input was driven by sg13g2_buf_4 and each output drove
    apb_*       clk_apb   10.0 ns in, out   APB3 fabric
    ==========  ========  ================  ===================================
 
-The release 1.0.1 Liberty views give the input checks and output delays
+The release 1.1 Liberty views give the input checks and output delays
 below, at the block's clock pin with the block's own tree included. A
 negative setup time lets the data arrive after the clock edge at the pin.
 Each cell holds the worst bit of the group, and the output delays are read
@@ -228,55 +239,56 @@ The setup and hold values include the block's 5% derate. The clock to
 output times are nominal, so that the cell derate of the chip's constraints
 completes them.
 
-.. table:: Input checks in ns (release 1.0.1 Liberty views)
+.. table:: Input checks in ns (release 1.1 Liberty views)
 
    ============  ========  ==========  =========  ==========  =========  ============
    Inputs        Clock     Setup slow  Hold slow  Setup fast  Hold fast  Pin load
    ============  ========  ==========  =========  ==========  =========  ============
-   adc_*         clk_core  -1.398      2.531      -0.778      1.224      2.6 to 9.9 fF
-   apb_*         clk_apb   2.568       0.408      0.851       0.223      2.6 to 8.0 fF
-   scan_in[7:0]  clk_core  -1.510      2.549      -0.816      1.204      2.6 to 5.9 fF
-   scan_in[8]    clk_apb   -0.135      0.407      -0.160      0.267      3.6 fF
+   adc_*         clk_core  -0.669      1.728      -0.412      0.854      2.6 to 8.2 fF
+   apb_*         clk_apb   2.716       0.439      0.943       0.225      2.5 to 8.8 fF
+   scan_in[7:0]  clk_core  -0.859      1.605      -0.488      0.820      2.6 to 5.7 fF
+   scan_in[8]    clk_apb   0.049       0.216      -0.060      0.162      3.8 to 3.9 fF
    ============  ========  ==========  =========  ==========  =========  ============
 
-.. table:: Clock to output in ns at 20 fF (release 1.0.1 Liberty views)
+.. table:: Clock to output in ns at 20 fF (release 1.1 Liberty views)
 
    =============  ========  ==============  ==============
    Outputs        Clock     Slow            Fast
    =============  ========  ==============  ==============
-   adc_facet      clk_core  4.410 to 4.709  1.946 to 2.033
-   feat_*         clk_core  3.966 to 4.417  1.780 to 2.005
-   apb_*          clk_apb   1.331 to 1.548  0.601 to 0.671
-   scan_out[7:0]  clk_core  4.068 to 4.859  1.838 to 2.144
-   scan_out[8]    clk_apb   1.928 to 1.977  0.827 to 0.840
+   adc_facet      clk_core  3.115 to 3.236  1.356 to 1.401
+   feat_*         clk_core  2.779 to 3.115  1.280 to 1.394
+   apb_*          clk_apb   1.367 to 1.621  0.604 to 0.687
+   scan_out[7:0]  clk_core  3.314 to 4.369  1.448 to 1.931
+   scan_out[8]    clk_apb   2.072 to 2.129  0.865 to 0.882
    =============  ========  ==============  ==============
 
 The slack of each port group against the budgets, with the derate, is
 listed below. It was computed with OpenSTA (in OpenROAD) by
-``flow/scripts/handoff_sdc.tcl`` on the release 1.0.1 final database with
+``flow/scripts/handoff_sdc.tcl`` on the release 1.1 final database with
 the hand-off parasitics and the functional constraints.
 
-.. table:: Port slack in ns (release 1.0.1, OpenSTA, hand-off parasitics)
+.. table:: Port slack in ns (release 1.1, OpenSTA, hand-off parasitics)
 
    ===========  ==========  =========  ==========  =========  ======================================
    Ports        Setup slow  Hold slow  Setup fast  Hold fast  Worst bits
    ===========  ==========  =========  ==========  =========  ======================================
-   adc_* in     0.777       0.475      1.991       0.139      setup adc_fl1[2], hold adc_halo[7]
-                                                              (slow) and adc_halo[4] (fast)
-   adc_facet    1.186       1.123      2.201       0.399      setup adc_facet[2], hold adc_facet[1]
-   feat_*       3.253       0.676      3.984       0.232      setup feat_data[30], hold feat_valid
-   apb_* in     5.910       0.336      8.120       0.105      setup apb_psel, hold apb_pwdata[11]
-   apb_* out    8.646       0.437      9.110       0.149      setup apb_prdata[3], hold apb_prdata[4]
-                                                              (slow) and apb_prdata[16] (fast)
+   adc_* in     1.096       0.307      2.090       0.082      setup adc_fsc[6], hold adc_fsc[9]
+   adc_facet    1.670       0.835      2.395       0.257      setup adc_facet[0], hold adc_facet[1]
+                                                              (slow) and adc_facet[2] (fast)
+   feat_*       3.564       0.507      4.159       0.182      setup feat_data[61], hold feat_data[27]
+                                                              (slow) and feat_valid (fast)
+   apb_* in     5.741       0.324      8.029       0.100      setup apb_psel, hold apb_paddr[4]
+   apb_* out    8.589       0.440      9.092       0.150      setup apb_prdata[28], hold apb_prdata[1]
    ===========  ==========  =========  ==========  =========  ======================================
 
 Every port meets setup and hold at both corners. The worst hold slack of
-``adc_sos_time`` is 0.165 ns at the fast corner. Timed with the hand-off
-constraints, the release 1.0.1 Liberty views give at most 0.075 ns more
-setup slack and at most 0.068 ns less hold slack than the flat timing of
-the final database (check_views_timing.log, largest at adc_facet[0]).
+``adc_sos_time`` is 0.190 ns at the fast corner. Timed with the hand-off
+constraints, the release 1.1 Liberty views give at most 0.077 ns more
+setup slack and at most 0.070 ns less hold slack than the flat timing of
+the final database (check_views_timing.py in the release build's
+``make signoff``, largest at adc_facet[0]).
 
-The release 1.0.1 mode constraints hold each outside delay as a plain value
+The release 1.1 mode constraints hold each outside delay as a plain value
 against its clock port, so they time the block without the sign-off tools.
 Each value is the budget plus the clock arrival at the register that the
 flow's constraints take as reference, late for ``-max`` and early for
@@ -314,7 +326,7 @@ meets the core in reset, or starts while the APB side still sees it, ends
 with ``apb_pslverr`` = 1. An access in the first clk_apb cycle after
 ``rst_core_n`` rises therefore also fails, because the APB side sees the
 release 2 to 3 clk_apb cycles later. The bench runs reset_core, reset_apb
-and reset_both cover these cases and passed in the release 1.0.1 sign-off.
+and reset_both cover these cases and passed in the release 1.1 sign-off.
 
 Inside the block the pin resets are bounded at 8.0 ns to their
 synchronizers, and the Liberty views carry that bound as setup arcs on both
@@ -324,29 +336,30 @@ resets act directly on the flops.
 7. Scan
 =======
 
-Full scan replaces every one of the 5,262 flops, and nine chains are
-stitched by clock domain and location. The chains below were traced from
-``scan_in`` to ``scan_out`` in the release 1.0.1 final netlist.
+Full scan replaces every one of the 5,253 flops, and nine chains are
+stitched by clock domain and location, then reordered along the leaves of
+the clock tree. The chains below were traced from ``scan_in`` to
+``scan_out`` in the release 1.1 final netlist.
 
-.. table:: Scan chains (release 1.0.1)
+.. table:: Scan chains (release 1.1)
 
    =====  ========  =====  ====================================================
    Chain  Clock     Flops  Last flop
    =====  ========  =====  ====================================================
-   0      clk_core  646    u_resampler.u_fir_fl1.delay_line[29]
-   1      clk_core  647    u_resampler.u_fir_fl1.window_s3[8]
-   2      clk_core  646    u_line_buffer.u_slot1.expected_line[31]
-   3      clk_core  647    u_resampler.u_fir_fl2.delay_line[54]
-   4      clk_core  647    u_line_buffer.u_slot2.u_queue_odd.g_entry[2].word[8]
-   5      clk_core  646    u_resampler.u_fir_halo.delay_line[55]
-   6      clk_core  647    u_facet_timing.inc_next[7]
-   7      clk_core  647    u_apb_bridge.reg_wdata[26]
-   8      clk_apb   89     u_apb_slave.hold_wdata[29]
+   0      clk_core  645    u_line_buffer.u_slot0.bypass_run[6]
+   1      clk_core  646    u_feature_out.width_s15[3]
+   2      clk_core  645    u_line_buffer.u_slot1.expected_line[15]
+   3      clk_core  646    u_feature_out.feat_data[34]
+   4      clk_core  645    u_line_buffer.u_slot2.stored_odd_s11[43]
+   5      clk_core  646    u_resampler.u_fir_halo.delay_line[48]
+   6      clk_core  645    u_facet_timing.update_base[7]
+   7      clk_core  646    u_correction.g_gain[3].high_s9[2]
+   8      clk_apb   89     u_apb_slave.apb_prdata[13]
    =====  ========  =====  ====================================================
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain ends on
 the first stage of a synchronizer. The scan shift simulation of the
-release 1.0.1 final netlist shifted 21,156 bits of walking zero and 0011
+release 1.1 final netlist shifted 21,120 bits of walking zero and 0011
 through every chain and read them out as sent. The test pins are used as
 listed below.
 
@@ -375,9 +388,9 @@ RM_IHPSG13_1P_512x64_c2_bm_bist and one RM_IHPSG13_1P_256x64_c2_bm_bist).
 They are not scanned. Their BIST ports, a second set of enable, address
 and data pins for a BIST controller, are tied off inside the block, so no
 BIST of the chip can reach them. The ties below were read from the release
-1.0.1 final netlist, in which every tied macro pin has a tie cell of its own.
+1.1 final netlist, in which every tied macro pin has a tie cell of its own.
 
-.. table:: Tied SRAM pins (release 1.0.1 final netlist)
+.. table:: Tied SRAM pins (release 1.1 final netlist)
 
    ===========================================  =====  ==================================
    Pins                                         Tie    Note
@@ -400,7 +413,7 @@ The GDS holds the macros' layout in full, merged from the flow's copies of
 the kit's sg13g2_sram library under the kit's cell names. These copies
 match the library's GDS on every drawn layer, and the library's copy has
 one more shape, a prBoundary.boundary box over the whole macro. The
-sign-off DRC and LVS of release 1.0.1 treat the macros as black boxes and
+sign-off DRC and LVS of release 1.1 treat the macros as black boxes and
 do not check inside them.
 
 9. Feature-pixel field map
@@ -410,10 +423,10 @@ Each strobed pixel gives one feature pixel, in strobe order, with
 ``feat_valid`` = 1 for one cycle and no back-pressure. ``feat_data`` holds
 its last value while ``feat_valid`` is 0, and both are 0 after core reset.
 At the nominal period of 2048 samples per facet one feature pixel comes per
-2.0 valid cycles (release 1.0.1 bench, workload run). Because a period is
-at least 1280 samples, pixels never come faster than 0.8 per valid sample,
-and ``feat_valid`` can be 1 in consecutive cycles. The fields are listed
-below.
+2.0 valid cycles (release 1.1 sign-off, workload run of the bench). Because
+a period is at least 1280 samples, pixels never come faster than 0.8 per
+valid sample, and ``feat_valid`` can be 1 in consecutive cycles. The fields
+are listed below.
 
 .. table:: feat_data fields
 
@@ -439,75 +452,86 @@ against the classifier before tape-out.
 10. Power and IR drop
 =====================
 
-The power at the bench's workload is listed below from the release 1.0.1
+The power at the bench's workload is listed below from the release 1.1
 sign-off report (check power). It was computed at the typical corner
 (1.20 V, 25 C) with the activity of a run without cell delays, so glitch
 power is left out, and it is an estimate.
 
-.. table:: Power at the workload (release 1.0.1 sign-off, estimate)
+.. table:: Power at the workload (release 1.1 sign-off, estimate)
 
    =============  ==========
    Part           Power (mW)
    =============  ==========
-   total          55.26
-   clock network  28.38
+   total          33.18
+   clock network  6.81
    SRAM macros    12.89
-   registers      10.62
-   logic          3.37
-   leakage        0.015
+   registers      10.55
+   logic          2.92
+   leakage        0.012
    =============  ==========
 
-The total is 46.0 mA from VDD at 1.20 V. The static IR drop of the block
+The total is 27.6 mA from VDD at 1.20 V. The static IR drop of the block
 is listed below from the same run (check ir and its solver logs). It rests
 on the typical-corner power, so it is an estimate too.
 
-.. table:: Static IR drop (release 1.0.1 sign-off, estimate)
+.. table:: Static IR drop (release 1.1 sign-off, estimate)
 
    ====  ===========  ==========  =========  ===========================
    Rail  Drop (mV)    Drop (%)    Limit (%)  Worst node
    ====  ===========  ==========  =========  ===========================
-   VDD   1.70         0.141       3          x = 1319.28, y = 948.27 um
-   VSS   1.68         0.140       3          x = 1112.40, y = 952.95 um
+   VDD   1.60         0.133       3          x = 1331.76, y = 766.83 um
+   VSS   1.24         0.103       3          x = 1335.72, y = 763.18 um
    ====  ===========  ==========  =========  ===========================
 
 "Talkeetna-ScanRx: requirements" states 3% per rail for the block and that
 the limit is shared between the levels of a hierarchy, whose drops add. It
 states no budget for the chip. If the chip keeps 3% per rail from its
-supply to the block's cells, the block leaves 2.86% on VDD (34.3 mV at
-1.20 V) and 2.86% on VSS (34.3 mV) to the chip's grid, the TopMetal2 straps
+supply to the block's cells, the block leaves 2.87% on VDD (34.4 mV at
+1.20 V) and 2.90% on VSS (34.8 mV) to the chip's grid, the TopMetal2 straps
 and the TopMetal1 straps between them.
 
 11. Sign-off status
 ===================
 
-The sign-off command checked the release 1.0.1 final database in both
-modes at every corner, with nothing pending. Run from release commit
-``e4c3a99`` on a second clean build of ``052981b``, whose databases equal
-the first build's byte for byte, it ended as follows, and the run with
-``--release`` gave the same verdict::
+The sign-off command checked the release 1.1 final database in both modes
+at every corner, with nothing pending. Its verdict from the release commit
+is given in the README. The sign-off run of the build itself, from
+``d3bb6e3``, ended as follows::
 
-   SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF FAIL scanrx (not signed off): 29 passed; failed: rebuilt, record; not applicable: frozen, levels, faults
 
-The first run, from ``052981b`` itself, failed on one check alone, the
-comparison of the committed views with the rebuilt ones. At that commit
-the committed views were still route-6's, whose two Liberty views and four
-mode constraints differ from the rebuilt ones by up to 24 ps in a single
-value. The views of release 1.0.1 were committed in their place.
-Every own check of the project passed on the same database ("Release
-1.0.1: the hand-off from a clean build", sections 5 and 6). Setup slack is +0.025 ns at the slow corner and hold
-slack +0.051 ns at the fast corner, and every port meets setup and hold
-(section 5). The points below are for the chip team.
+Its two failed checks compare the build with the views and the run record
+committed for release 1.0.1, which the release commit replaces. Every
+committed view differs from the rebuilt one (check rebuilt), and four
+recorded figures differ from the build's by more than the record allows
+(check record). They are listed below.
 
-.. table:: Points for integration (release 1.0.1)
+.. table:: Figures against the release 1.0.1 record (release 1.1 sign-off)
+
+   =========================  =============  =============  =========
+   Figure                     Release 1.0.1  Release 1.1    Tolerance
+   =========================  =============  =============  =========
+   cell area (um2)            846,575        739,508        16,900
+   power, estimate (mW)       55.26          33.18          1.11
+   setup slack (ns)           +0.025         +0.218         0.174
+   wire length (um)           2,626,640      2,416,067      52,500
+   =========================  =============  =============  =========
+
+Every own check of the project passed on the same database in the release
+build's ``make signoff``. Setup slack is +0.218 ns at the slow corner and
+hold slack +0.054 ns at the fast corner, and every port meets setup and
+hold (section 5). The points below are for the chip team.
+
+.. table:: Points for integration (release 1.1)
 
    ==============  ====================================================================
    Item            Note
    ==============  ====================================================================
-   port registers  clk_core port registers lie 0.289 ns from the mean arrival at the
+   port registers  clk_core port registers lie 0.173 ns from the mean arrival at the
                    slow corner, against the 0.300 ns limit
-   clock pins      the views assume an ideal edge at the clock ports; a weak driver
-                   costs up to 75 ps of port slack at the slow corner
+   clock pins      the views assume an ideal edge at the clock ports, and a weak driver
+                   costs up to 77 ps of port slack at the slow corner
    decks           the kit's extra DRC rules and density rules were not run on the
-                   block; the chip's fill and density checks must cover them
+                   block, so the chip's fill and density checks must cover them
    SRAM macros     DRC and LVS treat the kit's SRAM macros as black boxes
    ==============  ====================================================================

@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. clock_tree_1_1.rst
-.. Trial clk_core trees for the next release
+.. Designed clk_core tree of release 1.1
 .. ===========================================================================
 
-===========================================
-Trial clk_core trees for the next release
-===========================================
+=====================================
+Designed clk_core tree of release 1.1
+=====================================
 
 1. Aim
 ======
@@ -15,9 +15,8 @@ mean insertion of 3.39 ns and 0.83 ns of register skew at the slow corner,
 2,444 sg13g2_buf_16 cells, 294 dummy loads, and takes 28.4 mW of the 55.3 mW
 at the workload. The next release aims at 2.5 ns of insertion at most, 0.35
 ns of skew at most, 21.3 mW of clock power at most and +0.100 ns of setup
-slack. The trials below were run on the ``tree-1.1`` branch. None of them
-has reached detailed routing, and nothing on that branch is part of a
-release.
+slack. The trials and attempts below were run on the ``tree-1.1``
+branch, and the fifth attempt is the release 1.1 build (section 10).
 
 All figures in this record are late arrivals at the slow corner with the
 constraints' 5% late derate, as the flow's timer reports them. The sign-off
@@ -135,6 +134,8 @@ derate; sign-off reports 0.952 times the arrivals and the skew.
    4. balanced H-tree nodes and both RTL           global route         2.793   0.471  -0.633
       changes of section 6 (rel11d, 3b66df2)       extraction           2.671   0.399  -0.204
                                                    after sizing                 0.368
+   5. phase register reset and ECO driver          extraction                   0.464  -0.795
+      buffers, release build (rel11f, d3bb6e3)     final database       2.560   0.424  +0.218
    ==============================================  ===================  ======  =====  ==========
 
 Attempt 1 kept the global-route sizing of section 4; after two ECO rounds
@@ -362,14 +363,49 @@ It was stopped in round 3, since the multiplier and ROM decode in one
 cycle leave the path about 7.5 ns of logic whichever branch is worst. The
 RTL change takes the ROM decode off that path.
 
-10. Open
+10. Attempt 5, the release build
+================================
+
+The clean build of commit d3bb6e3 (rel11f) carries both changes of section
+9 and is the release 1.1 build (``runs/release_1_1.rst``). Synthesis kept
+the five phase_s2 flops, and no acc path is among the 20 worst setup
+paths of the final database (all above +0.21 ns). Placement closed at +0.065 ns and global route at
+-0.383 ns (attempt 4: +0.045 and -0.633 ns). After detailed routing the
+extraction read -0.795 ns, on long nets that single-size gates drive. The
+ECO's driver buffers (50, 4 and 3 in rounds 1 to 3) and its sizing closed
+setup in round 3, and the final database has +0.218 ns of setup slack at
+sign-off. The tree kept its structure through the ECO, but its skew after
+detailed routing (0.464 ns with the derate) was above attempt 4's (0.399
+ns), and the ECO's sizing took it to 0.424 ns only. The figures of the
+release build against release 1.0.1 are listed below (sign-off run of the
+build, ``scripts/report_clock_tree.tcl`` on its final database).
+
+.. table:: Release 1.1 build against release 1.0.1
+
+   =============================================  ===============  ===============
+   Figure                                         Release 1.0.1    Release 1.1
+   =============================================  ===============  ===============
+   clk_core mean register insertion, slow         3.392 ns         2.438 ns
+   clk_core register skew, slow                   0.833 ns         0.404 ns
+   clock network power at the workload, typical   28.38 mW         6.81 mW
+   total power at the workload, typical           55.26 mW         33.18 mW
+   setup slack, slow                              +0.025 ns        +0.218 ns
+   hold slack, fast, typical, slow                +0.051, +0.099,  +0.054, +0.115,
+                                                  +0.110 ns        +0.209 ns
+   clock-pin slew, typical                        148.1 ps         123.4 ps
+   port skew (check clocks)                       0.289 ns         0.173 ns
+   hold delay cells                               1,280            99
+   =============================================  ===============  ===============
+
+The power figures are estimates on the bench's workload without glitch
+power.
+
+11. Open
 ========
 
-Release 1.1 is not cut. Of its targets, attempt 4 meets the skew (0.344
-against 0.35 ns), the clock power (6.85 against 21.3 mW), the clock-pin
-slew, hold at every corner, and has no useful-skew buffer; it misses the
-mean insertion by 0.052 ns (2.552 against 2.5 ns) and setup by 0.215 ns
-(-0.115 against +0.100 ns). The next attempt keeps the upper clock nets to
-their planned length (section 8), reads the acc to coef_s2 path at its
-cause (launch and capture insertion, common point, derate), and then runs
-the release build early in a session.
+Release 1.1 misses one target of its table: the clk_core register skew is
+0.404 ns against 0.35 ns. Attempt 4 reached 0.344 ns on a database that
+missed setup. The spread comes from above the taps (section 8), and holding
+the trunk and upper H-tree nets to their planned length in routing was not
+tried. The mean insertion (2.438 ns) meets its limit of 2.5 ns but not the
+aim of 2.0 ns.

@@ -9,67 +9,96 @@ width and the fluorescence ratio, and sends one 64-bit feature pixel per
 pixel position to the ejector classifier. It is hardened as one flat block on
 IHP SG13G2 with seven SRAM macros.
 
-![Routed block, release 1.0.1](runs/layout.png)
+![Routed block, release 1.1](runs/layout.png)
 
 ## Targets and results
 
 Every figure names the run that gave it. Timing figures before routing rest
-on estimated parasitics. The routed figures come from the release 1.0.1
-build, one `make signoff` of commit `052981b` from a clean checkout, and its
-sign-off run (`runs/release_1_0_1.rst`). A second clean build of the same
-commit gave the same databases byte for byte.
+on estimated parasitics. The routed figures come from the release 1.1
+build, one `make signoff` of commit `d3bb6e3` from a clean checkout, and its
+sign-off run (`runs/release_1_1.rst`).
 
 | Target | Requirement | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, placed | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty; WNS within 5% at placement | WNS -0.068 ns, TNS -0.10 ns (ideal clocks, estimated wires) | release 1.0.1 build, placement | closed for placement |
-| Core clock, routed | setup slack not negative at the slow corner | +0.025 ns at the slow corner (extracted), every endpoint met | release 1.0.1 sign-off | closed |
-| Hold | not negative at the fast corner, 50 ps uncertainty | +0.051 ns fast, +0.099 ns typical, +0.110 ns slow, in both modes | release 1.0.1 sign-off | closed |
-| Clock slew | 150 ps at every clock pin, typical corner | 148.1 ps at worst | release 1.0.1 sign-off, clocks | closed |
-| Slew, capacitance, fanout | kit limits, slow corner | no pin over its slew, capacitance or fanout limit, SRAM outputs within 64 fF | release 1.0.1 sign-off, electrical | closed |
-| Throughput | 1 feature pixel per 2 valid cycles | 2.000 valid cycles per pixel | bench run workload, release 1.0.1 sign-off | closed |
-| Latency | at most 24 cycles | 17 cycles | bench run workload, release 1.0.1 sign-off | closed |
-| Enable and broadcast paths | positive slack, both corners | setup at the slow corner 1.688 ns (valid), 0.733 ns (SRAM enables), 4.821 ns (broadcast); hold at the fast corner 0.543, 0.683, 0.063 ns | release 1.0.1 build, scripts/report_enable_broadcast.tcl | closed |
-| Logic cells | about 31,000 (TAPS 6 to 10) | 35,787 at TAPS = 6 (ABC buffers and ties aside) | release 1.0.1 sign-off, size | nearest accepted TAPS |
-| Outline | 1.5:1, 53% starting utilization; die at most 3,060,233 um2 | core 2118.72 x 1413.72 um, die 3,060,232 um2, 61.4% utilization after routing | release 1.0.1 sign-off, goals | frozen |
-| Power | workload estimate | 55.3 mW at the typical corner (clock 28.4 mW, SRAM 12.9 mW), estimate without glitch power | release 1.0.1 sign-off, power | reported |
-| Static IR drop | within 3% per rail | 0.14% (1.70 mV), static, fed over the TopMetal1 pins | release 1.0.1 sign-off, ir | closed |
-| DRC, LVS | no marker; every pin on its net | DRC 0 markers with the kit's deck (extra and density rules left out); LVS passes | release 1.0.1 sign-off | closed |
-| Testbench | self-checking, bit-exact against the model | every bench run passes | release 1.0.1 sign-off, bench | closed |
-| Coverage | 90% lines and branches | 98.5% lines, 96.9% branches | release 1.0.1 sign-off, coverage; CI | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 96.7% of all, 95% in control (29 of 30, 19 of 20) | release 1.0.1 sign-off, mutants | closed |
-| Scan shift | every chain shifts walking zero and 0011 | 9 chains of 89 to 647 flops | release 1.0.1 final netlist, scripts/scan_shift_sim.sh | closed |
-| Hand-off views | LEF, Liberty, SDC, pin order equal to the rebuilt ones; view checks pass | 8 of 8 rebuilt views equal to the committed ones; LEF, Liberty and view-timing checks pass (views within 100 ps of flat timing with the hand-off driver, 2 ps ideal) | release 1.0.1 commit `e4c3a99` on the second clean build, rebuilt; own checks | closed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults (also with `--release`) | release 1.0.1 commit `e4c3a99` on the second clean build | closed |
+| Core clock, placed | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty; WNS within 5% at placement | WNS +0.065 ns (ideal clocks, estimated wires) | release 1.1 build, placement | closed |
+| Core clock, routed | setup slack not negative at the slow corner | +0.218 ns at the slow corner (extracted), every endpoint met | release 1.1 sign-off | closed |
+| Hold | not negative at the fast corner, 50 ps uncertainty | +0.054 ns fast, +0.115 ns typical, +0.209 ns slow, in both modes | release 1.1 sign-off | closed |
+| Clock slew | 150 ps at every clock pin, typical corner | 123.4 ps at worst | release 1.1 sign-off, clocks | closed |
+| Slew, capacitance, fanout | kit limits, slow corner | no pin over its slew, capacitance or fanout limit, SRAM outputs within 64 fF | release 1.1 sign-off, electrical | closed |
+| Throughput | 1 feature pixel per 2 valid cycles | 2.000 valid cycles per pixel | bench run workload, release 1.1 sign-off | closed |
+| Latency | at most 24 cycles | 17 cycles | bench run workload, release 1.1 sign-off | closed |
+| Enable and broadcast paths | positive slack, both corners | setup at the slow corner 0.894 ns (valid), 1.854 ns (SRAM enables), 3.598 ns (broadcast); hold at the fast corner 0.443, 0.291, 0.317 ns | release 1.1 build, scripts/report_enable_broadcast.tcl | closed |
+| Logic cells | about 31,000 (TAPS 6 to 10) | 35,950 at TAPS = 6 (ABC buffers and ties aside) | release 1.1 sign-off, size | nearest accepted TAPS |
+| Outline | 1.5:1, 53% starting utilization; die at most 3,060,233 um2 | core 2118.72 x 1413.72 um, die 3,060,232 um2, 57.9% utilization after routing | release 1.1 sign-off, goals | frozen |
+| Power | workload estimate | 33.2 mW at the typical corner (clock 6.8 mW, SRAM 12.9 mW), estimate without glitch power | release 1.1 sign-off, power | reported |
+| Static IR drop | within 3% per rail | 0.13% (1.60 mV), static, fed over the TopMetal1 pins | release 1.1 sign-off, ir | closed |
+| DRC, LVS | no marker; every pin on its net | DRC 0 markers with the kit's deck (extra and density rules left out); LVS passes | release 1.1 sign-off | closed |
+| Testbench | self-checking, bit-exact against the model | every bench run passes | release 1.1 sign-off, bench | closed |
+| Coverage | 90% lines and branches | 98.6% lines, 96.9% branches | release 1.1 sign-off, coverage; CI | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 95% in control (28 of 30, 19 of 20) | release 1.1 sign-off, mutants | closed |
+| Scan shift | every chain shifts walking zero and 0011 | 9 chains of 89 to 646 flops | release 1.1 final netlist, scripts/scan_shift_sim.sh | closed |
+| Hand-off views | LEF, Liberty, SDC, pin order equal to the rebuilt ones; view checks pass | see the release verdicts below | release 1.1 | see below |
+| Sign-off | SIGNOFF PASS | see the release verdicts below | release 1.1 | see below |
 
-The RTL is frozen at commit `b1fd885`, and the outline with it: core
-2118.72 x 1413.72 um, die 2141.76 x 1428.84 um. Later RTL changes need a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit `b1fd885`, and the outline with it: core
+2118.72 x 1413.72 um, die 2141.76 x 1428.84 um. Three later RTL changes in
+facet timing carry their reasons from the timing reports in their commits
+(`43867f5`, `d685850`, `d3bb6e3`).
 
-Release 1.0.1 is the hand-off: commit `e4c3a99` holds its views, records
-and datasheet, cut from one clean `make signoff` of commit `052981b`
-(`runs/release_1_0_1.rst`). The two commits differ in no file that a flow
-stage reads. A second clean build of `052981b` gave every database byte for
-byte equal to the first. With its checkout moved to `e4c3a99`, `make
-signoff` on that build kept every stage and gave SIGNOFF PASS scanrx: 31
-passed, not applicable frozen, levels, faults, with `rebuilt` passing and
-every own check passing; `signoff run signoff/scanrx.toml --release` on the
-same build gave SIGNOFF PASS scanrx: 31 passed as well. To rebuild the
-release, check out `e4c3a99`, link `build/` to an empty folder and run
-`make signoff`.
+## Release 1.1 against release 1.0.1
 
-Release 1.0 (commit `d772157`) handed over the views of the route-6
-database (`runs/route_6.rst`), which its committed flow does not rebuild:
-one `make signoff` of the committed flow from a clean checkout ends with
-SIGNOFF FAIL on `rebuilt`, because the committed Liberty views and mode
-constraints differ from the rebuilt ones by up to 24 ps. Release 1.0.1
-corrects this. The clk_core port registers lie 0.289 ns from the mean
-arrival against a limit of 0.300 ns.
+Release 1.1 rebuilds the clk_core tree as a designed structure: the clock
+port moved along the south edge to the gap between the macro columns, a
+trunk and a balanced H-tree of sg13g2_buf_16 to taps near the register
+groups, clock gates placed beside their flops with drivers of their own,
+and leaf clusters within the kit's fanout limit of 8
+(`runs/clock_tree_1_1.rst`). The scan chains are re-stitched by clock leaf
+after the tree. The figures asked of this release stand below beside
+release 1.0.1's. Those of release 1.1 come from the release 1.1
+build and its sign-off run, and the tree counts from
+`scripts/report_clock_tree.tcl` on the same database; those of 1.0.1 from
+its clean build of `052981b` (`runs/release_1_0_1.rst`,
+`runs/clock_tree_1_0_1.rst`).
 
-The clk_core tree of release 1.0.1 is measured in `runs/clock_tree_1_0_1.rst`
-(3.39 ns of mean insertion, 0.83 ns of skew and 28.4 mW of clock power at the
-slow and typical corners). A tree built level by level from the register
-distribution is on trial on the `tree-1.1` branch (`runs/clock_tree_1_1.rst`)
-and is not part of any release.
+| Figure | Release 1.0.1 | Release 1.1 | Target | Status |
+|---|---|---|---|---|
+| clk_core mean register insertion, slow corner | 3.392 ns | 2.438 ns | at most 2.5 ns, aim 2.0 ns | met, aim missed |
+| clk_core register skew, slow corner, flops only | 0.833 ns | 0.404 ns | at most 0.35 ns | missed |
+| clock network power at the workload, typical corner | 28.38 mW | 6.81 mW | at most 21.3 mW | met |
+| setup slack at the slow corner | +0.025 ns | +0.218 ns | at least +0.100 ns | met |
+| clock buffers added after the tree stage for useful skew | 139 buf_16 | none | none | met |
+| clock network cells | 2,444 buf_16, 105 clock gates and 294 dummy loads | 241 buf_16, 140 buf_8, 686 buf_4, 76 buf_2, 21 buf_1, 120 clock gates, no delay or dummy-load cell | report by size | reported |
+| hold delay cells | 1,280 | 99 (90 from the tree stage, 9 from the ECO) | report | reported |
+| shift hops within one clock leaf | not counted | 4,224 (1,661 before the re-stitch) | chains by clock leaf | reported |
+| clock-pin slew at the typical corner | 148.1 ps | 123.4 ps | at most 150 ps | met |
+| hold at the fast, typical and slow corners | +0.051, +0.099, +0.110 ns | +0.054, +0.115, +0.209 ns | not negative | met |
+
+The register skew target is missed. Five attempts are recorded in
+`runs/clock_tree_1_1.rst`. The fourth reached 0.344 ns of skew, but missed
+setup by 0.115 ns and is not released. In the release build the skew after
+detailed routing was 0.464 ns with the late derate, and the ECO's sizing
+of the tree levels on the extraction took it to 0.424 ns (0.404 ns without
+the derate). The spread comes from above the taps, where the trunk and the
+upper H-tree nets are routed around congestion at lengths that differ from
+build to build. Routing those nets first, or on Metal5 over the macros,
+would hold them to their planned length, and was not tried.
+
+## Releases
+
+Release 1.1 is the hand-off: the release commit holds its views, records
+and datasheet, cut from one clean `make signoff` of commit `d3bb6e3`
+(`runs/release_1_1.rst`), whose own sign-off run failed only on `rebuilt`
+and `record` against release 1.0.1's views and record that were then still
+committed. The two commits differ in no file that a flow stage reads. The
+verdicts of the release commit follow below once run.
+
+Release 1.0.1 (commit `e4c3a99`) is the previous hand-off. It is rebuilt the
+same way: check out `e4c3a99`, link `build/` to an empty folder and run
+`make signoff`, which gave SIGNOFF PASS scanrx: 31 passed from a clean
+build of `052981b` (`runs/release_1_0_1.rst`). Release 1.0 (commit
+`d772157`) handed over the views of the route-6 database
+(`runs/route_6.rst`), which its committed flow does not rebuild; release
+1.0.1 corrected this.
 
 The project's own checks run after the sign-off command in `make signoff`:
 a scan shift simulation through every chain, a four-state simulation in
