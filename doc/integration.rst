@@ -19,8 +19,8 @@ time the block.
 Every figure below comes from release 1.1 (clean build of commit
 ``d3bb6e3``), which one ``make signoff`` built from a clean checkout, and
 from the sign-off run of that build, unless a table or sentence names
-another source. The views are held at the release commit, whose sign-off
-status is given in section 11. Release 1.0.1 (release
+another source. The block is signed off at release commit ``6b2a644``
+(section 11). Release 1.0.1 (release
 commit ``e4c3a99``) is the previous release.
 
 The die is 2141.76 x 1428.84 um with the core inset 11.52 um at each side
@@ -198,6 +198,12 @@ report).
    clk_apb   slow    1.084  1.070 to 1.103  0.019   none            0.774 to 0.876
    clk_apb   fast    0.459  0.455 to 0.466  0.006   none            0.356 to 0.402
    ========  ======  =====  ==============  ======  ==============  ==============
+
+The register skew of clk_core, the latest minus the earliest flop, is
+0.404 ns at the slow corner and 0.198 ns at the fast corner, and that of
+clk_apb 0.083 and 0.040 ns (``scripts/report_clock_tree.tcl`` on the release
+1.1 final database with the sign-off run's parasitics, without the 5% late
+derate).
 
 The offset is the largest distance of a port register's arrival from the
 mean over every flop of the clock. The limit of check_port_registers.tcl is
@@ -494,9 +500,13 @@ and the TopMetal1 straps between them.
 ===================
 
 The sign-off command checked the release 1.1 final database in both modes
-at every corner, with nothing pending. Its verdict from the release commit
-is given in the README. The sign-off run of the build itself, from
-``d3bb6e3``, ended as follows::
+at every corner, with nothing pending. Run from release commit
+``6b2a644`` on the release 1.1 build, it ended as follows, and the run with
+``--release`` gave the same verdict::
+
+   SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults
+
+The first run, from ``d3bb6e3`` itself, ended as follows::
 
    SIGNOFF FAIL scanrx (not signed off): 29 passed; failed: rebuilt, record; not applicable: frozen, levels, faults
 

@@ -173,9 +173,19 @@ driver.
 
 The release commit holds the views, ``runs/signoff.csv``, the layout
 picture, this record, the datasheet figures and the README of the build,
-and differs from d3bb6e3 in no file that a flow stage reads, so a clean
-build of it is this build. Its verdicts on this build, with the checkout
-moved to the release commit, are given in the README.
+and is commit 6b2a644. It differs from d3bb6e3 in no file that a flow
+stage reads, so a clean build of it is this build. The build's checkout
+was moved to 6b2a644 and ``make signoff`` was run there again. It kept
+every stage (inputs unchanged), and both that run and a run with
+``--release`` on the same build (build/signoff/release-1.1) ended as
+follows::
+
+   SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults
+
+``rebuilt`` passed with all 8 views equal to the committed ones, ``record``
+with all 19 recorded figures, and every own check passed again
+("signoff: every check passed"). The mission results
+(``runs/mission_results.rst``) were written from that run.
 
 7. Open
 =======

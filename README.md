@@ -37,8 +37,8 @@ sign-off run (`runs/release_1_1.rst`).
 | Coverage | 90% lines and branches | 98.6% lines, 96.9% branches | release 1.1 sign-off, coverage; CI | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 95% in control (28 of 30, 19 of 20) | release 1.1 sign-off, mutants | closed |
 | Scan shift | every chain shifts walking zero and 0011 | 9 chains of 89 to 646 flops | release 1.1 final netlist, scripts/scan_shift_sim.sh | closed |
-| Hand-off views | LEF, Liberty, SDC, pin order equal to the rebuilt ones; view checks pass | see the release verdicts below | release 1.1 | see below |
-| Sign-off | SIGNOFF PASS | see the release verdicts below | release 1.1 | see below |
+| Hand-off views | LEF, Liberty, SDC, pin order equal to the rebuilt ones; view checks pass | 8 of 8 rebuilt views equal to the committed ones; LEF, Liberty and view-timing checks pass (views within 100 ps of flat timing with the hand-off driver, 2 ps ideal) | release 1.1 commit `6b2a644` on its build, rebuilt; own checks | closed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults (also with `--release`) | release 1.1 commit `6b2a644` on its build | closed |
 
 The RTL was frozen at commit `b1fd885`, and the outline with it: core
 2118.72 x 1413.72 um, die 2141.76 x 1428.84 um. Three later RTL changes in
@@ -85,12 +85,18 @@ would hold them to their planned length, and was not tried.
 
 ## Releases
 
-Release 1.1 is the hand-off: the release commit holds its views, records
+Release 1.1 is the hand-off: commit `6b2a644` holds its views, records
 and datasheet, cut from one clean `make signoff` of commit `d3bb6e3`
 (`runs/release_1_1.rst`), whose own sign-off run failed only on `rebuilt`
 and `record` against release 1.0.1's views and record that were then still
-committed. The two commits differ in no file that a flow stage reads. The
-verdicts of the release commit follow below once run.
+committed. The two commits differ in no file that a flow stage reads. With
+the build's checkout moved to `6b2a644`, `make signoff` kept every stage
+and gave SIGNOFF PASS scanrx: 31 passed, not applicable frozen, levels,
+faults, with `rebuilt` and `record` passing and every own check passing;
+`signoff run signoff/scanrx.toml --release` on the same build gave SIGNOFF
+PASS scanrx: 31 passed as well. To rebuild the release, check out
+`6b2a644`, link `build/` to an empty folder and run `make signoff`. Later
+commits change only records and documents.
 
 Release 1.0.1 (commit `e4c3a99`) is the previous hand-off. It is rebuilt the
 same way: check out `e4c3a99`, link `build/` to an empty folder and run
