@@ -131,7 +131,8 @@ layout_image: eco
 
 cts: place
 	$(RUN_STAGE) 8_cts $(BUILD_DIR)/8_cts.odb \
-	  $(BUILD_DIR)/7_place.odb $(COMMON) $(FLOW_SCRIPTS)/cts.tcl \
+	  $(BUILD_DIR)/7_place.odb $(COMMON) $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_tree.tcl \
+	  $(FLOW_SCRIPTS)/scan_reorder.tcl \
 	  -- $(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl
 
 global_route: cts
@@ -159,6 +160,7 @@ eco: route
 	$(RUN_STAGE) 11_final $(BUILD_DIR)/11_final.odb \
 	  $(BUILD_DIR)/10_route.odb $(COMMON) $(FLOW_SCRIPTS)/fastroute.tcl \
 	  $(FLOW_SCRIPTS)/wire_rc.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl \
+	  $(FLOW_SCRIPTS)/clock_tree.tcl \
 	  -- $(SUBMAKE) -f $(SCANRX_ROOT)/flow/flow.mk do-eco
 
 do-eco:

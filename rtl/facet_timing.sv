@@ -128,6 +128,8 @@ module facet_timing (
     logic [11:0] whole_skipped;
     logic [14:0] elapsed_step;
     logic [13:0] elapsed_advanced;
+    logic [10:0] half_less;
+    logic [12:0] timeout_less;
     logic        half_reached;
     logic        flagged;
     logic        accept;
@@ -147,29 +149,46 @@ module facet_timing (
         if (!rst_n) begin
             ref_whole     <= PERIOD_RESET[19:8];
             timeout_limit <= {1'b0, PERIOD_RESET[19:8]} + {2'b00, PERIOD_RESET[19:9]};
+            half_less     <= PERIOD_RESET[19:9] - 11'd1;
+            timeout_less  <= {1'b0, PERIOD_RESET[19:8]} + {2'b00, PERIOD_RESET[19:9]} - 13'd1;
         end else if (accept) begin
             ref_whole     <= whole_started;
             timeout_limit <= {1'b0, whole_started} + {2'b00, whole_started[11:1]};
+            half_less     <= whole_started[11:1] - 11'd1;
+            timeout_less  <= {1'b0, whole_started} + {2'b00, whole_started[11:1]} - 13'd1;
         end else if (timeout) begin
             ref_whole     <= whole_skipped;
             timeout_limit <= {1'b0, whole_skipped} + {2'b00, whole_skipped[11:1]};
+            half_less     <= whole_skipped[11:1] - 11'd1;
+            timeout_less  <= {1'b0, whole_skipped} + {2'b00, whole_skipped[11:1]} - 13'd1;
         end else begin
             ref_whole     <= whole_same;
             timeout_limit <= {1'b0, whole_same} + {2'b00, whole_same[11:1]};
+            half_less     <= whole_same[11:1] - 11'd1;
+            timeout_less  <= {1'b0, whole_same} + {2'b00, whole_same[11:1]} - 13'd1;
         end
     end
 
     assign elapsed_step = {1'b0, elapsed} + 15'd1;
 
+    // The start and timeout tests compare elapsed with registered limits
+    // less one, not elapsed + 1 with the limits, so that the increment of
+    // elapsed is off the path into accept and timeout, which bound setup
+    // after routing (elapsed to inc_next, 22 endpoints). elapsed + 1 >= L
+    // holds exactly when L is 0 or elapsed >= L - 1, and at elapsed = 3FFF
+    // the saturated count is at least any 13-bit timeout limit, as elapsed
+    // is at least that limit less one.
+
     // Accepted or doubled start
-    assign half_reached = elapsed_step >= {4'd0, ref_whole[11:1]};
+    assign half_reached = (ref_whole[11:1] == 11'd0) | (elapsed >= {3'd0, half_less});
     assign flagged      = valid_s0 & sos_s0;
     assign accept       = flagged & (~locked | half_reached);
     assign reject       = flagged & locked & ~half_reached;
 
     // Missing start
     assign elapsed_advanced = elapsed_step[14] ? 14'h3FFF : elapsed_step[13:0];
-    assign timeout          = valid_s0 & locked & ~accept & (elapsed_advanced >= {1'b0, timeout_limit});
+    assign timeout          = valid_s0 & locked & ~accept &
+                              ((timeout_limit == 13'd0) | (elapsed >= {1'b0, timeout_less}));
 
     // -----------------------------------------------------------------------
     // Accumulator loop
@@ -322,8 +341,19 @@ module facet_timing (
         .gated_clk   (pixel_clk)
     );
 
+    // The phase register has a reset so that synthesis keeps it ahead of
+    // the coefficient ROM. Without one, Yosys merges it into the ROM's read
+    // port and registers the ROM's 72-bit row instead, which puts the ROM
+    // decode behind the phase multiplier in one cycle.
+    always_ff @(posedge pixel_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_s2 <= 5'd0;
+        end else begin
+            phase_s2 <= phase;
+        end
+    end
+
     always_ff @(posedge pixel_clk) begin
-        phase_s2 <= phase;
         xraw_s2  <= acc[31:22];
         facet_s2 <= line_facet;
         first_s2 <= first_s1;
@@ -334,8 +364,8 @@ module facet_timing (
     // -----------------------------------------------------------------------
 
     logic [4:0]  time_offset;
-    logic [22:0] interval;
-    logic [22:0] interval_reg;
+    logic [24:0] error_offset;
+    logic [24:0] error_next;
     logic [2:0]  update_facet;
     logic [19:0] update_base;
     logic        update_pending;
@@ -346,12 +376,19 @@ module facet_timing (
     logic [19:0] loop_period;
     logic [19:0] write_period;
 
-    // Measured interval, never below 16 and held in 23 unsigned bits
-    assign time_offset = {1'b0, t_last} - {1'b0, sos_time_s0};
-    assign interval    = {elapsed_step, 8'h00} + {{14{time_offset[4]}}, time_offset, 4'h0};
+    // Error of the ending line, the measured interval less its facet's
+    // period, registered at the start. The interval, (elapsed + 1) x 256 +
+    // 16 x time_offset, lies between 16 and 2^22 + 240, so the error is
+    // exact in 25 bits as elapsed x 256 plus an offset that does not wait
+    // for elapsed. Registering the difference, not the interval, takes one
+    // 25-bit carry chain off the period loop, which bound setup after
+    // global route (interval_reg to period_reg, 160 endpoints).
+    assign time_offset  = {1'b0, t_last} - {1'b0, sos_time_s0};
+    assign error_offset = 25'd256 + {{16{time_offset[4]}}, time_offset, 4'h0} - {5'd0, period[line_facet]};
+    assign error_next   = {3'd0, elapsed, 8'h00} + error_offset;
 
     always_ff @(posedge line_clk) begin
-        interval_reg <= interval;
+        period_error <= error_next;
         update_facet <= line_facet;
         update_base  <= period[line_facet];
     end
@@ -375,7 +412,6 @@ module facet_timing (
     assign update_apply = update_pending & ~period_write;
 
     // New period
-    assign period_error = {2'b00, interval_reg} - {5'd0, update_base};
     assign period_step  = $signed(period_error) >>> loop_shift;
     assign loop_period  = clamp_period({5'd0, update_base} + period_step);
 

@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. clock_tree_1_1.rst
-.. Trial clk_core trees for the next release
+.. Designed clk_core tree of release 1.1
 .. ===========================================================================
 
-===========================================
-Trial clk_core trees for the next release
-===========================================
+=====================================
+Designed clk_core tree of release 1.1
+=====================================
 
 1. Aim
 ======
@@ -15,9 +15,8 @@ mean insertion of 3.39 ns and 0.83 ns of register skew at the slow corner,
 2,444 sg13g2_buf_16 cells, 294 dummy loads, and takes 28.4 mW of the 55.3 mW
 at the workload. The next release aims at 2.5 ns of insertion at most, 0.35
 ns of skew at most, 21.3 mW of clock power at most and +0.100 ns of setup
-slack. The trials below were run on the ``tree-1.1`` branch. None of them
-has reached detailed routing, and nothing on that branch is part of a
-release.
+slack. The trials and attempts below were run on the ``tree-1.1``
+branch, and the fifth attempt is the release 1.1 build (section 10).
 
 All figures in this record are late arrivals at the slow corner with the
 constraints' 5% late derate, as the flow's timer reports them. The sign-off
@@ -135,6 +134,8 @@ derate; sign-off reports 0.952 times the arrivals and the skew.
    4. balanced H-tree nodes and both RTL           global route         2.793   0.471  -0.633
       changes of section 6 (rel11d, 3b66df2)       extraction           2.671   0.399  -0.204
                                                    after sizing                 0.368
+   5. phase register reset and ECO driver          extraction                   0.464  -0.795
+      buffers, release build (rel11f, d3bb6e3)     final database       2.560   0.424  +0.218
    ==============================================  ===================  ======  =====  ==========
 
 Attempt 1 kept the global-route sizing of section 4; after two ECO rounds
@@ -316,14 +317,95 @@ attempt is not signed off.
   launch comes through one west H-tree half and the capture through the
   other.
 
-9. Open
-=======
+9. The coef_s2 paths at their cause
+===================================
 
-Release 1.1 is not cut. Of its targets, attempt 4 meets the skew (0.344
-against 0.35 ns), the clock power (6.85 against 21.3 mW), the clock-pin
-slew, hold at every corner, and has no useful-skew buffer; it misses the
-mean insertion by 0.052 ns (2.552 against 2.5 ns) and setup by 0.215 ns
-(-0.115 against +0.100 ns). The next attempt keeps the upper clock nets to
-their planned length (section 8), reads the acc to coef_s2 path at its
-cause (launch and capture insertion, common point, derate), and then runs
-the release build early in a session.
+The six failing endpoints of attempt 4 end on u_resampler.coef_s2, a
+register that the RTL does not have. The resampler reads the coefficient
+ROM combinationally from the registered phase (phase_s2 in facet timing),
+and each channel registers the row as coef_s3. Yosys merged the five
+phase_s2 flops into the ROM's read port (memory_dff) and mapped the ROM
+with its row registered instead: attempt 4's synthesized netlist holds no
+phase_s2 flop and 42 coef_s2 flops on the pixel clock. The phase
+multiplier (12 by 16 bits, about 5.1 ns at the slow corner) and the ROM
+decode (about 2.4 ns) thus share one cycle. On a 32-entry case ROM of the
+same shape, Yosys kept the address flops when they had an asynchronous
+reset and merged them when they had none.
+
+Two changes followed:
+
+- commit 4715cbb: each ECO round puts an sg13g2_buf_8 beside every driver
+  on a path with less than the setup margin (0.2 ns) whose slew at the slow
+  corner is over ECO_DRIVER_SLEW (0.50 ns). The worst coef_s2 path ran
+  through an sg13g2_xor2_1, which the kit has in one size only, driving
+  300 um of wire to a design-repair buffer at the far end.
+- commit d3bb6e3 (RTL): phase_s2 gets an asynchronous reset, so synthesis
+  keeps it ahead of the ROM. The synthesized netlist then holds the five
+  phase_s2 flops and no coef_s2 flop (5,253 flops against 5,290).
+
+The ECO change alone was run by hand on attempt 4's routed database (same
+scripts and thread count as ``make``, folder
+/var/cache/scanrx-build/s16/ecotest). It buffered 16 drivers in round 1
+and 3 in round 2, and the TNS fell, but the worst path moved to the next
+branch of the same cone:
+
+.. table:: ECO inputs with the driver buffers, attempt 4's routed database
+
+   ===========  ===========================  ===========================
+   ECO round    Attempt 4 (WNS, TNS in ns)   Driver buffers (WNS, TNS)
+   ===========  ===========================  ===========================
+   1            -0.204, -2.54                -0.204, -2.54
+   2            -0.205, -1.75                -0.197, -0.570
+   3            -0.118, -0.255               -0.206, -0.693
+   ===========  ===========================  ===========================
+
+It was stopped in round 3, since the multiplier and ROM decode in one
+cycle leave the path about 7.5 ns of logic whichever branch is worst. The
+RTL change takes the ROM decode off that path.
+
+10. Attempt 5, the release build
+================================
+
+The clean build of commit d3bb6e3 (rel11f) carries both changes of section
+9 and is the release 1.1 build (``runs/release_1_1.rst``). Synthesis kept
+the five phase_s2 flops, and no acc path is among the 20 worst setup
+paths of the final database (all above +0.21 ns). Placement closed at +0.065 ns and global route at
+-0.383 ns (attempt 4: +0.045 and -0.633 ns). After detailed routing the
+extraction read -0.795 ns, on long nets that single-size gates drive. The
+ECO's driver buffers (50, 4 and 3 in rounds 1 to 3) and its sizing closed
+setup in round 3, and the final database has +0.218 ns of setup slack at
+sign-off. The tree kept its structure through the ECO, but its skew after
+detailed routing (0.464 ns with the derate) was above attempt 4's (0.399
+ns), and the ECO's sizing took it to 0.424 ns only. The figures of the
+release build against release 1.0.1 are listed below (sign-off run of the
+build, ``scripts/report_clock_tree.tcl`` on its final database).
+
+.. table:: Release 1.1 build against release 1.0.1
+
+   =============================================  ===============  ===============
+   Figure                                         Release 1.0.1    Release 1.1
+   =============================================  ===============  ===============
+   clk_core mean register insertion, slow         3.392 ns         2.438 ns
+   clk_core register skew, slow                   0.833 ns         0.404 ns
+   clock network power at the workload, typical   28.38 mW         6.81 mW
+   total power at the workload, typical           55.26 mW         33.18 mW
+   setup slack, slow                              +0.025 ns        +0.218 ns
+   hold slack, fast, typical, slow                +0.051, +0.099,  +0.054, +0.115,
+                                                  +0.110 ns        +0.209 ns
+   clock-pin slew, typical                        148.1 ps         123.4 ps
+   port skew (check clocks)                       0.289 ns         0.173 ns
+   hold delay cells                               1,280            99
+   =============================================  ===============  ===============
+
+The power figures are estimates on the bench's workload without glitch
+power.
+
+11. Open
+========
+
+Release 1.1 misses one target of its table: the clk_core register skew is
+0.404 ns against 0.35 ns. Attempt 4 reached 0.344 ns on a database that
+missed setup. The spread comes from above the taps (section 8), and holding
+the trunk and upper H-tree nets to their planned length in routing was not
+tried. The mean insertion (2.438 ns) meets its limit of 2.5 ns but not the
+aim of 2.0 ns.

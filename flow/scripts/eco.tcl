@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 load_stage $::env(ECO_INPUT)
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
 source $::env(FLOW_SCRIPTS)/wire_rc.tcl
+source $::env(FLOW_SCRIPTS)/clock_tree.tcl
 
 set block [ord::get_db_block]
 file mkdir $::env(BUILD_DIR)/reports
@@ -33,8 +34,24 @@ foreach command {
   tee -append -file $report $command
 }
 
+# Register skew of clk_core, latest minus earliest late arrival at the flop
+# clock pins, SRAMs left out, in ns with the late derate.
+proc register_skew { clock } {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr { [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] }]
+}
+set skew [register_skew clk_core]
+puts [format "clk_core register skew on the extraction: %.3f ns" $skew]
+
 # The timer gives slack in seconds.
 set found [list \
+  skew        [expr { $skew > $::env(ECO_SKEW_LIMIT) }] \
   setup       [expr { [sta::worst_slack_cmd max] < 0 }] \
   hold        [expr { [sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) * 1e-9 }] \
   slew        [sta::max_slew_violation_count] \
@@ -127,88 +144,48 @@ proc repair_hold { margin setup_reserve } {
   puts "hold cells added: $inserted; endpoints left for lack of setup slack: [lsort -unique $skipped]"
 }
 
-# Useful skew. Many setup misses of route-5 ran between flops whose clock
-# paths part near the root, where 5% derate on 3.5 ns of tree costs up to
-# 0.35 ns. A flop that misses setup gets its clock pin behind one more
-# clock buffer per round, where the paths that it launches and the hold of
-# its data pins both keep the added delay with margin. The scan input is
-# left out of that test, because the hold repair that follows mends it at
-# no cost to the functional paths. A buffer adds about 0.12 ns at the slow
-# corner and 0.05 ns at the fast one, where hold binds. Flops within
-# 0.03 ns of a miss are delayed too, since the routing of a round took up
-# to 0.017 ns back from them (route-6, rounds 4 and 5). On route-5's routed
-# database this took setup from -0.434 to -0.305 ns and TNS from -28.3 to
-# -9.2 ns with 154 buffers.
-proc pin_slack { pins property } {
-  set worst 1e3
-  foreach pin $pins {
-    set slack [get_property $pin $property]
-    if { $slack ne "" && $slack ne "INF" } {
-      set worst [expr { min($worst, $slack) }]
-    }
-  }
-  return $worst
-}
-
-proc useful_skew { rounds target setup_step hold_step margin } {
+# A gate that the library offers in one size only (xor2_1, xnor2_1 and the
+# like) can't be sized up, and timing repair here only sizes. On attempt 4
+# of the designed tree, the six failing endpoints (u_facet_timing.acc to
+# u_resampler.coef_s2, -0.115 ns at sign-off) shared an xor2_1 that drove
+# 300 um of wire to a design-repair buffer placed at the far end: 69 fF, a
+# slew of 0.91 ns and 0.80 ns of delay, within the 40% slew margin of
+# repair_design. On each path within the setup margin, a driver whose slew
+# at the slow corner is over ECO_DRIVER_SLEW gets a buffer beside it, which
+# takes the whole net. The new wire is timed on the next round's extraction.
+proc buffer_slow_drivers { margin slew_limit cell } {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set added 0
-  for { set round 0 } { $round < $rounds } { incr round } {
-    set leaves [dict create]
-    set failing {}
-    foreach pin [all_registers -data_pins] {
-      set slack [get_property $pin slack_max]
-      if { $slack ne "" && $slack ne "INF" && $slack < $target } {
-        lappend failing $pin
-      }
-    }
-    foreach pin $failing {
-      set inst [$pin instance]
-      set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
-      if { $clock_pin eq "" } {
+  set units [$block getDbUnitsPerMicron]
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      if { [get_property $pin direction] ne "output" || [get_property $pin is_port] } {
         continue
       }
-      set outputs {}
-      set data_pins {}
-      foreach other [get_pins -quiet [get_full_name $inst]/*] {
-        set direction [get_property $other direction]
-        if { $direction eq "output" } {
-          lappend outputs $other
-        } elseif { $direction eq "input" && [get_property $other lib_pin_name] ni {CLK SCD SCE RESET_B} } {
-          lappend data_pins $other
-        }
+      set slew [get_property $pin slew_max]
+      if { $slew > $slew_limit } {
+        dict set drivers [get_full_name $pin] $slew
       }
-      set launch [pin_slack $outputs slack_max]
-      set hold [pin_slack $data_pins slack_min]
-      if { $launch - $setup_step < $margin || $hold - $hold_step < $margin } {
-        continue
-      }
-      set net [get_full_name [get_nets -of_objects $clock_pin]]
-      dict lappend leaves $net $clock_pin
     }
-    if { [dict size $leaves] == 0 } {
-      break
-    }
-    dict for {net pins} $leaves {
-      set x_sum 0
-      set y_sum 0
-      foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-        incr x_sum $x
-        incr y_sum $y
-      }
-      set location [list [expr { double($x_sum) / [llength $pins] / $dbu }] \
-                         [expr { double($y_sum) / [llength $pins] / $dbu }]]
-      insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -net $net -load_pins $pins \
-        -location $location -buffer_name clkbuf_skew_$added -net_name clknet_skew_$added
-      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-      incr added
-    }
-    puts [format "useful skew round %d: %d leaf nets delayed, worst setup %.3f ns" \
-      $round [dict size $leaves] [expr { [sta::worst_slack_cmd max] * 1e9 }]]
   }
-  puts "useful skew buffers: $added"
+  set added 0
+  dict for {name slew} $drivers {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set serial [incr ::drive_serial]
+    puts [format "driver %s (%s) at %.3f ns of slew on %s: %s added" $name \
+      [[$inst getMaster] getName] $slew [get_full_name $net] $cell]
+    insert_buffer -buffer_cell $cell -net $net -location \
+      [lmap value [$inst getLocation] { expr { double($value) / $units }}] \
+      -buffer_name drive_${::eco_round}_$serial -net_name drive_net_${::eco_round}_$serial
+    incr added
+  }
+  puts "drivers buffered: $added"
 }
 
 if { $open > 0 } {
@@ -221,6 +198,35 @@ if { $open > 0 } {
   remove_fillers
   global_route -start_incremental
 
+  # The tree is sized on placement parasitics at its stage. Routed round
+  # the macros, its upper nets differ in length, and the extraction of the
+  # routed database is the first that shows the balance that sign-off
+  # reads. Where the register skew is over the limit, the levels are sized
+  # again on it, from the leaves up, without adding any buffer. Each
+  # resized buffer keeps its nets, so their parasitics stay valid until the
+  # router runs again.
+  # Sizing that leaves the skew no better is undone.
+  if { $skew > $::env(ECO_SKEW_LIMIT) } {
+    set tree_masters [dict create]
+    foreach inst [$block getInsts] {
+      if { [string match clkbuf_* [$inst getName]] } {
+        dict set tree_masters [$inst getName] [[$inst getMaster] getName]
+      }
+    }
+    size_for_skew clk_core $::env(CTS_SIZING_PASSES) $::env(CTS_SIZING_TOLERANCE) \
+      $::env(CTS_SLEW_LIMIT) ""
+    set sized [register_skew clk_core]
+    puts [format "clk_core register skew after sizing: %.3f ns" $sized]
+    if { $sized >= $skew } {
+      dict for {name master} $tree_masters {
+        if { [[[$block findInst $name] getMaster] getName] ne $master } {
+          replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        }
+      }
+      puts [format "clk_core sizing undone, skew %.3f ns" [register_skew clk_core]]
+    }
+  }
+
   # Earlier repairs can leave a driver over the fanout limit of 8 (route-3,
   # before its ECO: ten flop outputs with 9 to 16 loads), and a moved clock
   # gate can leave the scan_en net over the slew limit. The design repair
@@ -232,6 +238,9 @@ if { $open > 0 } {
   repair_design -slew_margin 40 -cap_margin $::env(CAP_MARGIN)
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+  set ::drive_serial 0
+  buffer_slow_drivers $::env(SETUP_SLACK_MARGIN) $::env(ECO_DRIVER_SLEW) $::env(ECO_DRIVER_BUFFER)
+
   # Every repair works on the extraction of the routed database. Sizing keeps
   # each net's pins, so its parasitics stay valid, and new nets are only the
   # short ones beside a hold cell or design-repair buffer. Route-2 repaired
@@ -241,10 +250,8 @@ if { $open > 0 } {
     -repair_tns $::env(TNS_END_PERCENT) -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -skip_pin_swap -verbose
 
-  useful_skew 4 0.03 0.12 0.06 0.03
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -repair_tns $::env(TNS_END_PERCENT) -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning -skip_pin_swap -verbose
+  # Any useful skew belongs to the tree stage: the clock network is left
+  # as built.
 
   # Hold is repaired with scan_en free, so the shift paths into the scan
   # inputs are covered.

@@ -36,6 +36,7 @@ estimate_parasitics -global_routing
 # an hour without ending (route-6, first attempt), so it aims 40% below the
 # limit here, as on route-5. The ECO repairs the rest on the extraction.
 global_route -start_incremental
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 40 -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
