@@ -172,10 +172,10 @@ def pack_feature(scatter, halo, ratio_value, width, x_c, facet, first, line):
 # Interpretation choices
 # ---------------------------------------------------------------------------
 
-# A PERIOD write keeps bits 19:0 and clamps them, higher bits are dropped
-# like those of every other register.
+# A PERIOD write is clamped as a whole 32-bit value: any of bits 31:20 set
+# is above the range.
 def period_from_write(data):
-    return clamp(data & 0xFFFFF, PERIOD_MIN, PERIOD_MAX)
+    return clamp(data & 0xFFFFFFFF, PERIOD_MIN, PERIOD_MAX)
 
 
 # A pixel lies d = f / 2^22 x P / 1024 samples before its strobe sample, as

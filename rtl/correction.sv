@@ -111,13 +111,15 @@ module correction (
     // Facet table, read at S7 and captured at S8
     // ------------------------------------------------------------------------
 
+    // The write pin follows a started APB table write, so a core reset only
+    // lowers it, and it is 0 whenever the macro is idle.
     assign table_enable = pix_s6 | table_access;
     assign table_addr   = pix_s6 ? {facet_s6, xraw_s6[9:5]} : tbl_index;
 
     sram_256x64 u_table (
         .clk    (clk),
         .enable (table_enable),
-        .write  (~pix_s6 & tbl_write),
+        .write  (table_access & tbl_write),
         .addr   (table_addr),
         .wdata  ({tbl_wdata, staged_low}),
         .wmask  ({64{1'b1}}),

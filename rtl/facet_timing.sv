@@ -415,7 +415,8 @@ module facet_timing (
     assign period_step  = $signed(period_error) >>> loop_shift;
     assign loop_period  = clamp_period({5'd0, update_base} + period_step);
 
-    assign write_period = clamp_period({5'd0, reg_wdata[19:0]});
+    // Any of bits 31:20 set is above the range.
+    assign write_period = clamp_period({4'd0, |reg_wdata[31:20], reg_wdata[19:0]});
 
     // -----------------------------------------------------------------------
     // Period and increment registers
@@ -497,11 +498,13 @@ module facet_timing (
     // Facets wait in the order of their changes, which bounds the wait by
     // the division in progress and the changes queued before. At most one
     // period changes per cycle, because the loop update yields to a PERIOD
-    // write. A facet whose period changes during its own division is queued
-    // again and divided once more.
+    // write. A facet whose period changes during its own division, or in
+    // the cycle in which the divider takes it from the queue and loads the
+    // period before the change, is queued again and divided once more.
     assign changed_facet  = period_write ? reg_facet : update_facet;
     assign period_changed = period_write | update_apply;
-    assign queue_push     = period_changed & ~queued[changed_facet];
+    assign queue_push     = period_changed & (~queued[changed_facet] |
+                            divider_start & (queue_entry[queue_head] == changed_facet));
 
     for (genvar i = 0; i < 8; i++) begin : g_queue
         logic [2:0] entry;
