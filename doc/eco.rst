@@ -152,11 +152,12 @@ of ``runs/signoff.csv``, named ``scanrx_eco-NAME``, which a run with
 ============
 
 ``scripts/spare_fit.tcl ODB`` reads a final database and reports how well
-its spares cover the logic and whether the period clamp change fits the
-spares near the cells it changes. That change makes a PERIOD write with any
-of bits 31:20 set give the largest period (0xFFFFF), where today only
-``reg_wdata[19:0]`` is clamped. Distances are Manhattan, between cell
-centres, and a group's place is the centre of its box.
+its spares cover the logic and whether a sample change fits the spares near
+the cells it changes. The sample is the period clamp of bits 31:20, which
+makes a PERIOD write with any of those bits set give the largest period
+(0xFFFFF). The RTL carries that clamp, so the sample only sizes a change of
+its kind at a known place. Distances are Manhattan, between cell centres,
+and a group's place is the centre of its box.
 
 The script synthesizes the added logic, ``write_period | {20{|reg_wdata[31:20]}}``,
 with Yosys and ABC restricted to the spare gates (flop, delay and diode
@@ -188,7 +189,7 @@ and two flops each then lie within 150 um of every logic cell, with 20 um
 left for the cells' own offset from a sample point.
 
 Each group fills 53.28 um of two rows with the cells below. The counts
-come from the synthesis of the period clamp change onto the spare kinds
+come from the synthesis of the sample change onto the spare kinds
 (21 inv, 23 nand2, 8 nor2 and 3 buf_4, section 5), spread over the groups
 that lie near the PERIOD write logic, and from the gates that the release
 1.1 final netlist uses most (7,045 nand2, 6,350 xor2 and xnor2, about 3,200

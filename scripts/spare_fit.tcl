@@ -1,7 +1,7 @@
 #!/bin/sh
 # ==============================================================================
 # spare_fit.tcl
-# Spare coverage and the fit of the period clamp change
+# Spare coverage and the fit of a sample change
 # ==============================================================================
 # The lines below run this file under OpenROAD, with the arguments in the \
 # environment and a time limit. Tcl reads them as part of this comment. \
@@ -211,11 +211,12 @@ if {[lindex $fewest_gates 0] < $local_gates || [lindex $fewest_flops 0] < $local
 }
 
 # ------------------------------------------------------------------------------
-# Period clamp change, synthesized from spare kinds
+# Sample change, synthesized from spare kinds
 # ------------------------------------------------------------------------------
 
-# A PERIOD write with any of bits 31:20 set is to give the largest period.
-# The added logic is mapped on the spare gates alone. Flop, delay and diode
+# The sample is the clamp of PERIOD writes with any of bits 31:20 set, which
+# the RTL carries, so its size and place are known. The added logic is mapped
+# on the spare gates alone. Flop, delay and diode
 # are left out, since the change needs no register or hold cell.
 set work [file join /tmp spare_fit_[pid]]
 file mkdir $work
@@ -381,7 +382,7 @@ foreach spare $spares {
 }
 
 puts ""
-puts "Spares for the period clamp change within $reach_um um of the write_period drivers"
+puts "Spares for the sample change (period clamp) within $reach_um um of the write_period drivers"
 puts [format "%-8s %-22s %8s %10s %8s" kind master needed available ratio]
 dict for {kind count} $needed {
     set have [expr {[dict exists $available $kind] ? [dict get $available $kind] : 0}]

@@ -28,7 +28,7 @@ sign-off run (`runs/release_1_1.rst`).
 | Throughput | 1 feature pixel per 2 valid cycles | 2.000 valid cycles per pixel | bench run workload, release 1.1 sign-off | closed |
 | Latency | at most 24 cycles | 17 cycles | bench run workload, release 1.1 sign-off | closed |
 | Enable and broadcast paths | positive slack, both corners | setup at the slow corner 0.894 ns (valid), 1.854 ns (SRAM enables), 3.598 ns (broadcast); hold at the fast corner 0.443, 0.291, 0.317 ns | release 1.1 build, scripts/report_enable_broadcast.tcl | closed |
-| Logic cells | about 31,000 (TAPS 6 to 10) | 35,950 at TAPS = 6 (ABC buffers and ties aside) | release 1.1 sign-off, size | nearest accepted TAPS |
+| Logic cells | about 31,000 (TAPS 6 to 10); the size check allows at most 46,500 (1.5 times the planned 31,000), buffers and ties aside | 35,767 at TAPS = 6 (45,327 synthesized cells with ABC buffers and ties) | size check run size-r12 on commit `1eeae27`, the RTL with the three mends | met |
 | Outline | 1.5:1, 53% starting utilization; die at most 3,060,233 um2 | core 2118.72 x 1413.72 um, die 3,060,232 um2, 57.9% utilization after routing | release 1.1 sign-off, goals | frozen |
 | Power | workload estimate | 33.2 mW at the typical corner (clock 6.8 mW, SRAM 12.9 mW), estimate without glitch power | release 1.1 sign-off, power | reported |
 | Static IR drop | within 3% per rail | 0.13% (1.60 mV), static, fed over the TopMetal1 pins | release 1.1 sign-off, ir | closed |
@@ -194,7 +194,7 @@ build machine, and Python 3 with its standard library.
 | `make signoff` | the whole flow to GDS and views, the signoff command and the project's own checks |
 | `make metal_eco_finish ECO=NAME` | the metal-only ECO of `eco/NAME/` on the final database, with its GDS and views |
 | `make metal_eco_signoff ECO=NAME` | the same, then `signoff/scanrx_eco.toml` on the ECO |
-| `scripts/spare_fit.tcl ODB` | spare coverage and the fit of the period clamp change |
+| `scripts/spare_fit.tcl ODB` | spare coverage and the fit of a sample change |
 | `python3 model/gen_cases.py` | writes the testbench cases from the model |
 
 Build outputs go to `build/`, which is best made a link to a cache folder.
