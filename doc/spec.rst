@@ -168,11 +168,18 @@ with c[p][k] the signed 12-bit coefficient of phase p and tap k,
 rnd10(a) = (a + 512) >> 10 for a >= 0 and -((-a + 512) >> 10) for a < 0
 (round to nearest, ties away from zero), and sat12 clamping to 0 to 4095.
 
-The coefficients are a Blackman-windowed sinc that interpolates at
-s - (TAPS/2 - 1) - (p + 0.5)/32, scaled by 1024 and rounded, with the rounding
-residue of each phase added to its largest tap so that every phase sums to
-exactly 1024. The table is fixed in the model, which writes the RTL package
-``rtl/scanrx_coef_pkg.sv``. TAPS is 8 at this stage.
+The coefficients of phase p interpolate at s - D, with
+D = TAPS/2 - 1 + (p + 0.5)/32. Tap k, at x = k - D, takes the value
+sinc(x) x w(x) with sinc(x) = sin(pi x) / (pi x) and the Blackman window
+
+  w(x) = 0.42 + 0.5 cos(2 pi x / TAPS) + 0.08 cos(4 pi x / TAPS) for |x| < TAPS/2
+
+which spans exactly TAPS samples centred on the interpolation point. Each
+phase is normalized to unit sum, scaled by 1024 and rounded half away from
+zero. The residue, 1024 less the sum of the rounded phase, is then added to
+its largest rounded tap (the one with the lowest k where two are equal), so
+every phase sums to exactly 1024. The table is fixed in the model, which
+writes the RTL package ``rtl/scanrx_coef_pkg.sv``. TAPS is 6.
 
 The coefficient set is chosen once per pixel from its phase and broadcast to
 the coefficient registers of all four channels.
