@@ -471,9 +471,12 @@ Each strobed pixel gives one feature pixel, in strobe order, with
 its last value while ``feat_valid`` is 0, and both are 0 after core reset.
 At the nominal period of 2048 samples per facet one feature pixel comes per
 2.0 valid cycles (release 1.1 sign-off, workload run of the bench). Because
-a period is at least 1280 samples, pixels never come faster than 0.8 per
-valid sample, and ``feat_valid`` can be 1 in consecutive cycles. The fields
-are listed below.
+a period is at least 1280 samples, pixels come at most 0.8 per valid sample
+on average, and a line gives at most four in any five consecutive valid
+samples. Where a start of scan cuts a line, the old line's last four pixels
+and the new line's first four can come in eight consecutive cycles, so
+``feat_valid`` can be 1 in up to eight consecutive cycles (block
+specification, section 4.2). The fields are listed below.
 
 .. table:: feat_data fields
 

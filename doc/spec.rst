@@ -384,23 +384,47 @@ stage ahead of it (entering a queue one edge after the read), the pixel two
 stages ahead (entering at the read edge), the queue as it stands at the read
 edge, and the SRAM.
 
+**Pixel rate.** INC is below 0.8 (P at least 1280 samples), so a line
+strobes at most four pixels in any five consecutive valid samples, which is
+0.8 per valid sample on average. A start of scan that cuts a line gives the
+only faster burst. Pixel 0 comes with acc below 0.75 and the next four
+samples add less than 3.2, so the new line too strobes at most four of its
+first five samples, but the old line's last four strobes and the new line's
+pixels 0 to 3 can fall in eight consecutive cycles (t = 15, INC near 0.8).
+No longer run of consecutive strobes occurs.
+
 **Queue depth.** Within a bin x_c steps by exactly one or is clamped. A pixel
 that is not a revisit has x_c above every earlier x_c of its line, so the
 words of a line reach a bank at strictly rising addresses and, inside a bin,
 alternately in the two banks. A revisit reads nothing from its write slot.
-With INC at most 0.8 (P at least 1280 samples) pixels come at most 0.8 per
-cycle, so each bank of the slot of line n - 3 sees at most 0.4 reads and 0.4
-writes per cycle inside a bin, and a bin step adds one read and one write to
-one bank. The queue of a bank therefore never holds more than two words, and
-it has four. An arrival at a full queue is dropped and sets the sticky
-overflow bit of STATUS. The testbench reads that bit as 0 at the end of every
-case, over periods of 1,399 to 2,400 samples.
+Only the line that writes a slot puts words into its queues. Within a line
+each bank of the slot of line n - 3 sees at most 0.4 reads and 0.4 writes per
+cycle inside a bin, and a bin step adds one read and one write to one bank,
+so the queue of a bank holds at most two words.
+
+At a start that cuts a line, the slot of the old line (line n - 1 of the new
+one) takes no word after the two pixels ahead of the new line's pixel 0,
+which enter their queues at its read edge and one edge later. That queue
+therefore holds at most the two words above and these two, four in all, even
+when every pixel of the burst reads the same bank of the slot. The new
+line's own slot gets its first word at S12 of pixel 0, after every read of
+it by the old line, and then stays within two words. The third slot is only
+read. A queue has four entries, so the burst drops no word, also where bin
+offsets put consecutive pixels in one bank. A queue is empty again within
+about 20 cycles, since after the burst a bank is read in at most four of any
+five cycles.
+
+An arrival at a full queue whose head does not leave at the same edge is
+dropped and sets the sticky overflow bit of STATUS. The testbench reads that
+bit as 0 at the end of every case, over periods of 1,399 to 2,400 samples.
 
 4.3 Facet table access
 ----------------------
 
-A pixel reads its table word at S7. An APB table access uses the table in a
-cycle without a pixel read. A write to the low half of a table word goes to a
+A pixel reads its table word at S7. An APB table access other than a
+TABLE_LO write uses the table in a cycle without a pixel read and waits at
+most eight cycles for one, the longest run of consecutive pixels
+(section 4.2). A write to the low half of a table word goes to a
 32-bit staging register, which one register serves for the whole table and
 which has no reset. A TABLE_HI write with no TABLE_LO write since power-up
 therefore writes an undefined low half. A write to the high half writes the whole word,
