@@ -134,13 +134,23 @@ cleared, and the missed count advances. The line that was running is not
 changed. At most one timeout is taken per sample.
 
 The start and timeout tests read the whole-sample period of ref_facet from
-a register, so they see a change of P[ref_facet] one clk_core cycle late.
+a register, so they see a change of P[ref_facet] one clk_core cycle late. A
+change of ref_facet itself, at a start or a timeout, is seen at once.
+
+**Capture range.** A start is measured only when it comes at least
+floor(P[ref_facet] / 2) and at most floor(3 x P[ref_facet][19:8] / 2) valid
+samples after the previous accepted start. From the reset value of 2048.0
+that is 1,024 to 3,072 samples, so a scan whose starts come more than 3,072
+valid samples apart is never measured. Every line then times out,
+facet_next advances by two or more per line and P keeps its reset value. For a scan period of 3,072 samples or more, software writes
+PERIOD[f] with the nominal period before the scan starts.
 
 **Re-alignment.** A write to the FACET register sets facet_next. The line in
 progress keeps its facet.
 
-The facet-timing unit drives ``adc_facet`` with line_facet from an output
-register.
+``adc_facet`` is line_facet through an output register at the west edge. It
+shows the new line's facet from S2 of its start-of-scan sample (section 3.1),
+that is in the third cycle after that sample is at the pins.
 
 2.3 Filter phase
 ----------------
