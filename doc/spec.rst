@@ -182,7 +182,7 @@ The coefficients of phase p interpolate at s - D, with
 D = TAPS/2 - 1 + (p + 0.5)/32. Tap k, at x = k - D, takes the value
 sinc(x) x w(x) with sinc(x) = sin(pi x) / (pi x) and the Blackman window
 
-  w(x) = 0.42 + 0.5 cos(2 pi x / TAPS) + 0.08 cos(4 pi x / TAPS) for |x| < TAPS/2
+  w(x) = 0.42 + 0.5 cos(2 pi x / TAPS) + 0.08 cos(4 pi x / TAPS) for -TAPS/2 < x < TAPS/2
 
 which spans exactly TAPS samples centred on the interpolation point. Each
 phase is normalized to unit sum, scaled by 1024 and rounded half away from
@@ -494,8 +494,8 @@ domain and the two-flop reset synchronizer there.
    rst_core_n  clears the core pipeline, facet timing, registers of the core
                domain and the core half of the handshake; the facet table keeps
                its contents; the clear sweep runs after release; an APB access
-               that meets it or starts while the APB side sees it ends with
-               ``apb_pslverr`` = 1
+               that starts while the APB side sees it, or is in flight when
+               the APB side sees it assert, ends with ``apb_pslverr`` = 1
    rst_apb_n   clears the APB slave and its half of the handshake; the core
                keeps running and drops the acknowledge of an access in flight;
                ``apb_pready`` is 0 while the APB domain is in reset
