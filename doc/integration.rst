@@ -369,9 +369,11 @@ listed below.
 The order is free. Either reset can be applied alone, in mid-traffic, and
 both can be applied together or overlapping in either order. A reset of one
 domain changes no flop of the other asynchronously. An APB access that
-meets the core in reset, or starts while the APB side still sees it, ends
-with ``apb_pslverr`` = 1. An access in the first clk_apb cycle after
-``rst_core_n`` rises therefore also fails, because the APB side sees the
+starts while the APB side still sees the core in reset, or is in flight when
+the APB side sees the core enter reset, ends with ``apb_pslverr`` = 1
+("Talkeetna-ScanRx interface", sections 2 and 4). An access in the first
+clk_apb cycle after ``rst_core_n`` rises therefore also fails where
+``rst_apb_n`` rose in an earlier cycle, because the APB side sees the
 release 2 to 3 clk_apb cycles later. The bench runs reset_core, reset_apb
 and reset_both cover these cases and passed in the release 1.1 sign-off.
 

@@ -66,7 +66,49 @@ direction and write data are taken in that cycle and must stay stable, as
 APB3 requires, until ``apb_pready`` is 1. The access then crosses into the
 core, is done there and is acknowledged back. ``apb_pready`` is 1 for exactly
 one cycle of the access phase, with ``apb_prdata`` and ``apb_pslverr`` valid
-in that cycle. An access takes about 8 to 10 clk_apb cycles.
+in that cycle.
+
+The length of an access that the core serves, from the cycle in which it
+starts to the cycle with ``apb_pready`` = 1, both counted, is given below for
+clk_core at 115 MHz and clk_apb at 50 MHz in any phase.
+
+.. table:: Access length
+
+   ================================  ==============
+   Access                            clk_apb cycles
+   ================================  ==============
+   register access, TABLE_LO write   8 or 9
+   TABLE_HI write                    8 to 13
+   table read                        9 to 13
+   ================================  ==============
+
+The request toggles at the end of the first cycle and is sampled by a
+clk_core edge at most one clk_core period later. The core toggles the
+acknowledge 6 clk_core cycles after that edge for a register access or a
+TABLE_LO write, 6 + w cycles for a TABLE_HI write and 7 + w for a table read,
+where w (0 to 8) counts the cycles spent waiting for a cycle without a
+pixel's table read (block specification, section 4.3). Without crossing
+delay the acknowledge thus reaches the APB side x = 52.2 to 60.9 ns after
+the end of the first cycle for a register access, and at most 130.4 ns
+(TABLE_HI write) or 139.1 ns (table read) after it. The next clk_apb edge
+samples it, and ``apb_pready`` is 1 in the cycle after the third edge that
+follows, so the access lasts 6 + floor(x / 20 ns) cycles. The two crossing
+paths (clock to output, wire and setup, each at most 8.0 ns by the block's
+constraints) add to x. A register access stays at 8 or 9 cycles, but a
+table access with the full pixel wait takes 13 cycles once they add more
+than 0.9 ns (table read) or 9.6 ns (TABLE_HI write). RTL simulation, which
+has no crossing delay, gives at most 12.
+
+``rst_core_n`` reaches the APB side through a two-flop synchronizer. An
+access ends normally only if that synchronizer still shows the core running
+in the cycle before ``apb_pready`` rises. For the shortest access (8 cycles)
+its first flop must then take the low no earlier than the sixth clk_apb edge
+after the one that begins the access, which in RTL simulation needs
+``rst_core_n`` to fall 5 or more cycles after the access starts. The path
+from the pin to that flop (at most 8.0 ns) and the sampling window of the
+flop can bring this up to 8 ns earlier, so a core reset asserted less than
+4 clk_apb cycles after an access starts always ends it with
+``apb_pslverr`` = 1.
 
 ``apb_pslverr`` is 1 for:
 
@@ -142,16 +184,22 @@ has the outcome stated, or is stated as free.
    APB register write against the        order is free within one pixel time; the new value applies
    pixel that uses it                    from the first sample or pixel after the write is done
    APB access during rst_core_n, or      ends with apb_pslverr = 1 and no effect on registers. A
-   in flight when it asserts             table write that the core had already done stays done
-   rst_core_n asserted in the last 3     order is free: the access ends either normally or with
-   clk_apb cycles before apb_pready      apb_pslverr = 1
-   would have risen
+   in flight when it asserts less than   table write that the core had already done stays done
+   4 clk_apb cycles after the access
+   starts
+   rst_core_n asserted while an access   order is free: the access ends either normally or with
+   is in flight, 4 or more clk_apb       apb_pslverr = 1
+   cycles after it started
    access in the first clk_apb cycle     ends with apb_pslverr = 1, since the APB side sees the core
-   after rst_core_n rises                reset released 2 to 3 clk_apb cycles later
+   after rst_core_n rises, rst_apb_n     reset released 2 to 3 clk_apb cycles later
+   having risen in an earlier cycle
    APB access during rst_apb_n           apb_pready stays 0; nothing is started
    access in the first clk_apb cycle     apb_pready stays 0 until the APB logic leaves reset, 2
-   after rst_apb_n rises                 clk_apb cycles after the rise; the access then completes
-                                         normally
+   after rst_apb_n rises, rst_core_n     clk_apb cycles after the rise; the access then completes
+   having risen in an earlier cycle      normally
+   access in the first clk_apb cycle     ends either normally or with apb_pslverr = 1 (free)
+   after both resets rise in the same
+   clk_apb cycle
    rst_apb_n while an access is in       the core completes the access it has taken and drops the
    flight                                acknowledge; the master sees no response
    start of scan during the clear        ignored, as are all samples; no line starts
