@@ -151,7 +151,8 @@ Notes on the registers:
 
 - STATUS: any write clears bit 1 and both counts. Bit 0 is 1 from core reset
   until the clear sweep ends. The counts saturate at 255.
-- PERIOD: a write is clamped to 0x50000 to 0xFFFFF. INCREMENT[f] follows
+- PERIOD: the whole 32-bit write value is clamped to 0x50000 to 0xFFFFF, so
+  a value with any of bits 31:20 set gives 0xFFFFF. INCREMENT[f] follows
   within 64 clk_core cycles.
 - FACET: a write sets facet_next, the facet of the next line. The line in
   progress keeps its facet.
@@ -208,8 +209,17 @@ has the outcome stated, or is stated as free.
    period after the last accepted one
    FACET write against a start of scan   order is free within one sample: the line takes either
    in the same cycle                     the written or the old facet_next
+   FACET write against a missed start    facet_next takes the written value, and ref_facet still
+   of scan (timeout) in the same cycle   advances by one
    PERIOD[f] write against a start of    the line uses INC[f] and P[f] as they stand at its start;
    scan of facet f                       INC[f] may lag P[f] by up to 64 cycles
+   PERIOD[f] write against the loop      the written value stands
+   update of P[f], in the cycle of the
+   start that ends the line or the next
+   CONTROL write against a loop update   the update uses either the old or the new G
+   STATUS write against a missed or      order is free
+   rejected count step or a queue
+   overflow in the same cycle
    ====================================  ===========================================================
 
 5. Reset
