@@ -192,7 +192,8 @@ the chip's share.
 =========
 
 ``clk_core`` (115 MHz) and ``clk_apb`` (50 MHz) are asynchronous. Both must
-run while either reset is asserted. Each enters on the south edge and has
+run while either reset is asserted. Outside reset, either clock may stop
+while no APB access is in flight. Each enters on the south edge and has
 its own tree inside the block. clk_core enters at x = 1302.24 um, under the
 gap between the macro columns, and clk_apb at x = 462.24 um.
 
