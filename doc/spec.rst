@@ -142,8 +142,9 @@ floor(P[ref_facet] / 2) and at most floor(3 x P[ref_facet][19:8] / 2) valid
 samples after the previous accepted start. From the reset value of 2048.0
 that is 1,024 to 3,072 samples, so a scan whose starts come more than 3,072
 valid samples apart is never measured. Every line then times out,
-facet_next advances by two or more per line and P keeps its reset value. For a scan period of 3,072 samples or more, software writes
-PERIOD[f] with the nominal period before the scan starts.
+facet_next advances by two or more per line and P keeps its reset value.
+For a scan period of 3,072 samples or more, software writes PERIOD[f] with
+the nominal period before the scan starts.
 
 **Re-alignment.** A write to the FACET register sets facet_next. The line in
 progress keeps its facet.
@@ -182,14 +183,15 @@ The coefficients of phase p interpolate at s - D, with
 D = TAPS/2 - 1 + (p + 0.5)/32. Tap k, at x = k - D, takes the value
 sinc(x) x w(x) with sinc(x) = sin(pi x) / (pi x) and the Blackman window
 
-  w(x) = 0.42 + 0.5 cos(2 pi x / TAPS) + 0.08 cos(4 pi x / TAPS) for -TAPS/2 < x < TAPS/2
+  w(x) = 0.42 + 0.5 cos(2 pi x / TAPS) + 0.08 cos(4 pi x / TAPS)
 
-which spans exactly TAPS samples centred on the interpolation point. Each
-phase is normalized to unit sum, scaled by 1024 and rounded half away from
-zero. The residue, 1024 less the sum of the rounded phase, is then added to
-its largest rounded tap (the one with the lowest k where two are equal), so
-every phase sums to exactly 1024. The table is fixed in the model, which
-writes the RTL package ``rtl/scanrx_coef_pkg.sv``. TAPS is 6.
+for -TAPS/2 < x < TAPS/2, which spans exactly TAPS samples centred on the
+interpolation point. Each phase is normalized to unit sum, scaled by 1024
+and rounded half away from zero. The residue, 1024 less the sum of the
+rounded phase, is then added to its largest rounded tap (the one with the
+lowest k where two are equal), so every phase sums to exactly 1024. The
+table is fixed in the model, which writes the RTL package
+``rtl/scanrx_coef_pkg.sv``. TAPS is 6.
 
 The coefficient set is chosen once per pixel from its phase and broadcast to
 the coefficient registers of all four channels.
