@@ -374,9 +374,10 @@ starts while the APB side still sees the core in reset, or is in flight when
 the APB side sees the core enter reset, ends with ``apb_pslverr`` = 1
 ("Talkeetna-ScanRx interface", sections 2 and 4). An access in the first
 clk_apb cycle after ``rst_core_n`` rises therefore also fails where
-``rst_apb_n`` rose in an earlier cycle, because the APB side sees the
-release 2 to 3 clk_apb cycles later. The bench runs reset_core, reset_apb
-and reset_both cover these cases and passed in the release 1.1 sign-off.
+``rst_apb_n`` rose 2 or more clk_apb cycles earlier, because the APB side
+sees the release 2 to 3 clk_apb cycles later. The bench runs reset_core,
+reset_apb and reset_both cover these cases and passed in the release 1.1
+sign-off.
 
 Inside the block the pin resets are bounded at 8.0 ns to their
 synchronizers, and the Liberty views carry that bound as setup arcs on both

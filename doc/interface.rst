@@ -193,14 +193,16 @@ has the outcome stated, or is stated as free.
    cycles after it started
    access in the first clk_apb cycle     ends with apb_pslverr = 1, since the APB side sees the core
    after rst_core_n rises, rst_apb_n     reset released 2 to 3 clk_apb cycles later
-   having risen in an earlier cycle
+   having risen 2 or more clk_apb
+   cycles earlier
    APB access during rst_apb_n           apb_pready stays 0; nothing is started
    access in the first clk_apb cycle     apb_pready stays 0 until the APB logic leaves reset, 2
    after rst_apb_n rises, rst_core_n     clk_apb cycles after the rise; the access then completes
-   having risen in an earlier cycle      normally
+   having risen 2 or more clk_apb        normally
+   cycles earlier
    access in the first clk_apb cycle     ends either normally or with apb_pslverr = 1 (free)
-   after both resets rise in the same
-   clk_apb cycle
+   after both resets have risen, less
+   than 2 clk_apb cycles apart
    rst_apb_n while an access is in       the core completes the access it has taken and drops the
    flight                                acknowledge; the master sees no response
    start of scan during the clear        ignored, as are all samples; no line starts
@@ -215,7 +217,8 @@ has the outcome stated, or is stated as free.
    scan of facet f                       INC[f] may lag P[f] by up to 64 cycles
    PERIOD[f] write against the loop      the written value stands
    update of P[f], in the cycle of the
-   start that ends the line or the next
+   start that ends a line of facet f or
+   the next
    CONTROL write against a loop update   the update uses either the old or the new G
    STATUS write against a missed or      order is free
    rejected count step or a queue
