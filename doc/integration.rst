@@ -192,7 +192,8 @@ the chip's share.
 =========
 
 ``clk_core`` (115 MHz) and ``clk_apb`` (50 MHz) are asynchronous. Both must
-run while either reset is asserted. Each enters on the south edge and has
+run while either reset is asserted. Outside reset, either clock may stop
+while no APB access is in flight. Each enters on the south edge and has
 its own tree inside the block. clk_core enters at x = 1302.24 um, under the
 gap between the macro columns, and clk_apb at x = 462.24 um.
 
@@ -369,11 +370,14 @@ listed below.
 The order is free. Either reset can be applied alone, in mid-traffic, and
 both can be applied together or overlapping in either order. A reset of one
 domain changes no flop of the other asynchronously. An APB access that
-meets the core in reset, or starts while the APB side still sees it, ends
-with ``apb_pslverr`` = 1. An access in the first clk_apb cycle after
-``rst_core_n`` rises therefore also fails, because the APB side sees the
-release 2 to 3 clk_apb cycles later. The bench runs reset_core, reset_apb
-and reset_both cover these cases and passed in the release 1.1 sign-off.
+starts while the APB side still sees the core in reset, or is in flight when
+the APB side sees the core enter reset, ends with ``apb_pslverr`` = 1
+("Talkeetna-ScanRx interface", sections 2 and 4). An access in the first
+clk_apb cycle after ``rst_core_n`` rises therefore also fails where
+``rst_apb_n`` rose 2 or more clk_apb cycles earlier, because the APB side
+sees the release 2 to 3 clk_apb cycles later. The bench runs reset_core,
+reset_apb and reset_both cover these cases and passed in the release 1.1
+sign-off.
 
 Inside the block the pin resets are bounded at 8.0 ns to their
 synchronizers, and the Liberty views carry that bound as setup arcs on both
@@ -471,9 +475,12 @@ Each strobed pixel gives one feature pixel, in strobe order, with
 its last value while ``feat_valid`` is 0, and both are 0 after core reset.
 At the nominal period of 2048 samples per facet one feature pixel comes per
 2.0 valid cycles (release 1.1 sign-off, workload run of the bench). Because
-a period is at least 1280 samples, pixels never come faster than 0.8 per
-valid sample, and ``feat_valid`` can be 1 in consecutive cycles. The fields
-are listed below.
+a period is at least 1280 samples, pixels come at most 0.8 per valid sample
+on average, and a line gives at most four in any five consecutive valid
+samples. Where a start of scan cuts a line, the old line's last four pixels
+and the new line's first four can come in eight consecutive cycles, so
+``feat_valid`` can be 1 in up to eight consecutive cycles (block
+specification, section 4.2). The fields are listed below.
 
 .. table:: feat_data fields
 

@@ -134,13 +134,24 @@ cleared, and the missed count advances. The line that was running is not
 changed. At most one timeout is taken per sample.
 
 The start and timeout tests read the whole-sample period of ref_facet from
-a register, so they see a change of P[ref_facet] one clk_core cycle late.
+a register, so they see a change of P[ref_facet] one clk_core cycle late. A
+change of ref_facet itself, at a start or a timeout, is seen at once.
+
+**Capture range.** A start is measured only when it comes at least
+floor(P[ref_facet] / 2) and at most floor(3 x P[ref_facet][19:8] / 2) valid
+samples after the previous accepted start. From the reset value of 2048.0
+that is 1,024 to 3,072 samples, so a scan whose starts come more than 3,072
+valid samples apart is never measured. Every line then times out,
+facet_next advances by two or more per line and P keeps its reset value.
+For a scan period of 3,072 samples or more, software writes PERIOD[f] with
+the nominal period before the scan starts.
 
 **Re-alignment.** A write to the FACET register sets facet_next. The line in
 progress keeps its facet.
 
-The facet-timing unit drives ``adc_facet`` with line_facet from an output
-register.
+``adc_facet`` is line_facet through an output register at the west edge. It
+shows the new line's facet from S2 of its start-of-scan sample (section 3.1),
+that is in the third cycle after that sample is at the pins.
 
 2.3 Filter phase
 ----------------
@@ -168,11 +179,19 @@ with c[p][k] the signed 12-bit coefficient of phase p and tap k,
 rnd10(a) = (a + 512) >> 10 for a >= 0 and -((-a + 512) >> 10) for a < 0
 (round to nearest, ties away from zero), and sat12 clamping to 0 to 4095.
 
-The coefficients are a Blackman-windowed sinc that interpolates at
-s - (TAPS/2 - 1) - (p + 0.5)/32, scaled by 1024 and rounded, with the rounding
-residue of each phase added to its largest tap so that every phase sums to
-exactly 1024. The table is fixed in the model, which writes the RTL package
-``rtl/scanrx_coef_pkg.sv``. TAPS is 8 at this stage.
+The coefficients of phase p interpolate at s - D, with
+D = TAPS/2 - 1 + (p + 0.5)/32. Tap k, at x = k - D, takes the value
+sinc(x) x w(x) with sinc(x) = sin(pi x) / (pi x) and the Blackman window
+
+  w(x) = 0.42 + 0.5 cos(2 pi x / TAPS) + 0.08 cos(4 pi x / TAPS)
+
+for -TAPS/2 < x < TAPS/2, which spans exactly TAPS samples centred on the
+interpolation point. Each phase is normalized to unit sum, scaled by 1024
+and rounded half away from zero. The residue, 1024 less the sum of the
+rounded phase, is then added to its largest rounded tap (the one with the
+lowest k where two are equal), so every phase sums to exactly 1024. The
+table is fixed in the model, which writes the RTL package
+``rtl/scanrx_coef_pkg.sv``. TAPS is 6.
 
 The coefficient set is chosen once per pixel from its phase and broadcast to
 the coefficient registers of all four channels.
@@ -377,23 +396,47 @@ stage ahead of it (entering a queue one edge after the read), the pixel two
 stages ahead (entering at the read edge), the queue as it stands at the read
 edge, and the SRAM.
 
+**Pixel rate.** INC is below 0.8 (P at least 1280 samples), so a line
+strobes at most four pixels in any five consecutive valid samples, which is
+0.8 per valid sample on average. A start of scan that cuts a line gives the
+only faster burst. Pixel 0 comes with acc below 0.75 and the next four
+samples add less than 3.2, so the new line too strobes at most four of its
+first five samples, but the old line's last four strobes and the new line's
+pixels 0 to 3 can fall in eight consecutive cycles (t = 15, INC near 0.8).
+No longer run of consecutive strobes occurs.
+
 **Queue depth.** Within a bin x_c steps by exactly one or is clamped. A pixel
 that is not a revisit has x_c above every earlier x_c of its line, so the
 words of a line reach a bank at strictly rising addresses and, inside a bin,
 alternately in the two banks. A revisit reads nothing from its write slot.
-With INC at most 0.8 (P at least 1280 samples) pixels come at most 0.8 per
-cycle, so each bank of the slot of line n - 3 sees at most 0.4 reads and 0.4
-writes per cycle inside a bin, and a bin step adds one read and one write to
-one bank. The queue of a bank therefore never holds more than two words, and
-it has four. An arrival at a full queue is dropped and sets the sticky
-overflow bit of STATUS. The testbench reads that bit as 0 at the end of every
-case, over periods of 1,399 to 2,400 samples.
+Only the line that writes a slot puts words into its queues. Within a line
+each bank of the slot of line n - 3 sees at most 0.4 reads and 0.4 writes per
+cycle inside a bin, and a bin step adds one read and one write to one bank,
+so the queue of a bank holds at most two words.
+
+At a start that cuts a line, the slot of the old line (line n - 1 of the new
+one) takes no word after the two pixels ahead of the new line's pixel 0,
+which enter their queues at its read edge and one edge later. That queue
+therefore holds at most the two words above and these two, four in all, even
+when every pixel of the burst reads the same bank of the slot. The new
+line's own slot gets its first word at S12 of pixel 0, after every read of
+it by the old line, and then stays within two words. The third slot is only
+read. A queue has four entries, so the burst drops no word, also where bin
+offsets put consecutive pixels in one bank. A queue is empty again within
+about 20 cycles, since after the burst a bank is read in at most four of any
+five cycles.
+
+An arrival at a full queue whose head does not leave at the same edge is
+dropped and sets the sticky overflow bit of STATUS. The testbench reads that
+bit as 0 at the end of every case, over periods of 1,399 to 2,400 samples.
 
 4.3 Facet table access
 ----------------------
 
-A pixel reads its table word at S7. An APB table access uses the table in a
-cycle without a pixel read. A write to the low half of a table word goes to a
+A pixel reads its table word at S7. An APB table access other than a
+TABLE_LO write uses the table in a cycle without a pixel read and waits at
+most eight cycles for one, the longest run of consecutive pixels
+(section 4.2). A write to the low half of a table word goes to a
 32-bit staging register, which one register serves for the whole table and
 which has no reset. A TABLE_HI write with no TABLE_LO write since power-up
 therefore writes an undefined low half. A write to the high half writes the whole word,
@@ -453,8 +496,8 @@ domain and the two-flop reset synchronizer there.
    rst_core_n  clears the core pipeline, facet timing, registers of the core
                domain and the core half of the handshake; the facet table keeps
                its contents; the clear sweep runs after release; an APB access
-               that meets it or starts while the APB side sees it ends with
-               ``apb_pslverr`` = 1
+               that starts while the APB side sees it, or is in flight when
+               the APB side sees it assert, ends with ``apb_pslverr`` = 1
    rst_apb_n   clears the APB slave and its half of the handshake; the core
                keeps running and drops the acknowledge of an access in flight;
                ``apb_pready`` is 0 while the APB domain is in reset
