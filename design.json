@@ -67,7 +67,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both +seed=1"
+      "+test=reset_both +seed=1",
+      "+test=period_race"
     ]
   },
   "spec": "doc/spec.rst",
