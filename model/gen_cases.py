@@ -811,7 +811,8 @@ def case_apb_regs(case):
                        (ADDR_FACET, 0xFFFFFFF3), (ADDR_FACET, 5)):
         case.write(addr, data)
         case.read(addr)
-    for facet, data in ((0, 0x10000), (1, 0xFFFFF), (2, 0x4FFFF), (3, 0x50000)):
+    for facet, data in ((0, 0x10000), (1, 0xFFFFF), (2, 0x4FFFF), (3, 0x50000),
+                        (4, 0x00100000), (5, 0x80000000), (6, 0x001ABCDE)):
         case.write(period_addr(facet), data)
         case.read(period_addr(facet))
     durations = [rng.uniform(1980, 2120) for _ in range(FACETS)]
