@@ -68,7 +68,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both +seed=1",
-      "+test=period_race"
+      "+test=period_race",
+      "+test=table_reset"
     ]
   },
   "spec": "doc/spec.rst",
