@@ -53,6 +53,32 @@ reason = "scan flops are swapped in and the chains stitched in the back end"
 extra_rules = false
 
 # ---------------------------------------------------------------------------
+# Bench with checks inside the design
+# ---------------------------------------------------------------------------
+
+# The design's bench sees the ports only. This second bench is the same
+# testbench with two checks bound inside the design, so that coverage and
+# mutants run them too. One fails wherever the facet table's write pin is 1
+# while its enable is 0, the other fails run period_race unless a PERIOD
+# write meets the divider start of its facet.
+[[extra_bench]]
+top      = "scanrx_tb"
+files    = ["tb/scanrx_tb.sv", "tb/table_pin_check.sv", "tb/divider_race_monitor.sv",
+            "tb/design_checks_bind.sv"]
+plusargs = [
+    "+test=workload",
+    "+test=lines",
+    "+test=pixels",
+    "+test=values",
+    "+test=apb",
+    "+test=reset_core",
+    "+test=reset_apb",
+    "+test=reset_both +seed=1",
+    "+test=period_race",
+    "+test=table_reset"
+]
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 

@@ -1,0 +1,21 @@
+// ===========================================================================
+// design_checks_bind.sv
+// Checks bound inside the design for the second bench
+// ===========================================================================
+
+bind correction table_pin_check u_table_pin_check (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (u_table.enable),
+    .write  (u_table.write)
+);
+
+bind facet_timing divider_race_monitor u_divider_race_monitor (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .divider_start  (divider_start),
+    .period_write   (period_write),
+    .period_changed (period_changed),
+    .changed_facet  (changed_facet),
+    .taken_facet    (queue_entry[queue_head])
+);
