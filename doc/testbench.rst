@@ -18,6 +18,7 @@ plusargs. Every run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the
 number of failed checks. Each failed check prints one ``BENCH FAIL`` line
 with the time, the case, the pixel or access, and the expected and seen
 values, and a run stops after ten of them (``+max_fail=N`` changes this).
+A second bench adds two checks inside the design (section 6).
 
 The clocks are generated in whole picoseconds. clk_core takes its period
 from ``+period_ns`` (8.695 ns by default) and clk_apb runs at 20 ns with an
@@ -103,6 +104,10 @@ findings".
                         overlapping in each order, each followed by case
                         window (``+seed=N``), then releases of rst_core_n
                         0 to 100 ns after rst_apb_n (section 5)
+   +test=period_race    PERIOD writes placed against the loop update and the   spec 2.2; interface 3
+                        divider start of their facet (see below)
+   +test=table_reset    rst_core_n during pixel table reads after a register   spec 5.2; interface 3, 4
+                        write, then every table word read back (see below)
    ===================  =====================================================  ===========================
 
 Case queues fills the bank queues of block specification section 4.2 with
@@ -129,6 +134,45 @@ lines that follow must take facets 6, 7 and 0. A missed start taken before
 the first line would advance facet_next and the missed count, so it would
 show in these reads, in ``adc_facet``, and in the facet field and table
 word of every pixel.
+
+A PERIOD write is clamped as a whole 32-bit value. Run apb writes each of
+bits 31:20 alone, over bits 19:0 of 0, 0xABCDE and 0xFFFFF, and each must
+read back as 0x000FFFFF, with every INCREMENT then at floor(2^40 /
+0xFFFFF) = 0x00100001. Case apb_regs writes 0x00100000, 0x80000000 and
+0x001ABCDE before its traffic, so the model's clamp is compared with the
+RTL's there.
+
+Run period_race checks that INCREMENT[f] follows a PERIOD[f] write that
+lands in the cycle in which the divider takes f from its queue. The loop
+shift G is 0, so the loop update at a start of scan sets P[f] to the
+measured interval. Lines of about 1,410 constant samples, valid in every
+cycle, take the eight facets in turn, and their pixels are not compared.
+Near the end of each line the testbench fixes the clk_apb setup edge of a
+PERIOD write to the line's facet, at least 0.5 ns from every clk_core edge,
+and then places the start of scan that ends the line a number of clk_core
+edges (the shift, -2 to 8) after the first clk_core edge that follows the
+setup edge. Each shift is tried once in each of two passes. INCREMENT[f] is
+read 64 clk_core cycles after the write has completed, then PERIOD[f], and
+INCREMENT[f] must equal floor(2^40 / PERIOD[f]).
+
+PERIOD[f] then reads either the written value or the measured interval,
+whichever came last. The RTL lets a write that lands in the cycle of the
+start or in the cycle after it cancel the loop update, and its divider
+takes f from the queue two cycles after the start. The largest shift at
+which the written value stands is therefore the one at which the write
+lands with the start, and two shifts lower the write lands as the divider
+takes f. A pass fails if the written value stands at a shift above one at
+which it did not, or if its shifts do not reach two below that boundary.
+In runs tests26-new and tests26-function both passes put the boundary at
+shift 4, so the divider start is met at shift 2.
+
+Run table_reset loads all 256 table words and then asserts rst_core_n eight
+times in mid-line, each time just after a THRESHOLD write, so that the last
+access before the reset is a write. The resets fall 0.6 or 1.0 ns before one
+of four successive clk_core edges about 200 samples after a start of scan,
+where pixels read the table in every other cycle, and each lasts at least
+160 ns. The clear sweep is waited for after each one, and at the end every
+word must read back as written (block specification, section 5.2).
 
 Every run also applies the following checks at every cycle, from the first
 reset on.
@@ -279,7 +323,34 @@ first clk_apb cycle after ``rst_apb_n`` rises apply to it. The interface does
 not say which one holds, so either end is accepted as long as THRESHOLD
 agrees with it.
 
-6. Figures
+6. Checks inside the design
+===========================
+
+The bench check of the sign-off command does not let the testbench reach
+inside the design, so the two checks that need internal signals run in a
+second bench (``[[extra_bench]]`` in ``signoff/scanrx.toml``). It is
+``scanrx_tb`` with both checks bound into the design, on the same ten runs.
+The coverage and mutants checks run it beside the design's own bench, and
+the bench check does not. The checks are given in the following table.
+
+.. table:: Checks of the second bench
+
+   ========================  ======================  ==================================================
+   Check                     Bound into              Fails
+   ========================  ======================  ==================================================
+   ``table_pin_check``       ``correction``, at the  at any clk_core edge after the first core reset
+                             pins of ``u_table``     at which ``write`` is 1 and ``enable`` is 0
+   ``divider_race_monitor``  ``facet_timing``        run period_race, unless a PERIOD write changes
+                                                     P[f] in the cycle in which the divider takes f
+                                                     from its queue
+   ========================  ======================  ==================================================
+
+The pin check is placed at the facet table's wrapper only. The line banks
+drive their write pins in the same way on purpose, because the clear sweep
+rewrites every bank word after a core reset. The monitor prints each PERIOD
+write that it counts.
+
+7. Figures
 ==========
 
 Run workload prints ``FIGURE valid_cycles_per_pixel``, the valid input
@@ -290,7 +361,7 @@ specification's limits are 2.0 and 24. Run workload also prints
 ``FIGURE traffic_start_ns`` and ``FIGURE traffic_end_ns``, the simulation
 times at which its traffic starts and ends, which can bound the power window.
 
-7. Limits of the testbench
+8. Limits of the testbench
 ==========================
 
 The following points are not checked, or only in part:
@@ -299,9 +370,18 @@ The following points are not checked, or only in part:
   rests on case phase.
 - STATUS bit 1 is only required to stay 0, so the overflow path is not
   exercised.
-- PERIOD writes use values whose clamped result is the same whether the
-  clamp applies to all 32 bits or to bits 19:0, since the interface does not
-  say which.
+- The interface does not give the outcome of a PERIOD write against the
+  loop update of the same facet. Run period_race reads it back at the ports
+  and places the divider start by the RTL's outcome (section 3), and the
+  monitor of section 6 confirms from inside that the cycle is reached.
+- INCREMENT is read 64 clk_core cycles after its PERIOD write has completed,
+  in runs apb and period_race, so the core takes the read more than 64
+  cycles after the write.
+- A core reset that reaches the table's pins inside the macro's setup and
+  hold window is not simulated, since the simulation has no delays. Run
+  table_reset therefore passes with a write pin that rises at a reset
+  assertion, and only the pin check of section 6 fails on it.
+- The pin check samples the pins at both clock edges, not continuously.
 - The scan ports are held at 0, since scan shift has its own simulation.
 - ``apb_prdata`` in the response to a write is not compared, since the
   interface defines no read data there. For a TABLE_LO or TABLE_HI write
@@ -334,30 +414,38 @@ The following points are not checked, or only in part:
 The mutant check of the sign-off command (``signoff run
 signoff/scanrx.toml --only mutants``) drew the same mutants before and after
 case unlocked was added. Its results, with those of the coverage check, are
-given in the following table for the commit before the case (``a94b1a6``)
-and the commit that adds it (``00ea6f4``).
+given in the following table for the commit before the case (``a94b1a6``),
+the commit that adds it (``00ea6f4``) and ``c4637ea``, which adds runs
+period_race and table_reset and the second bench of section 6 on the
+mended RTL (run tests26-function). The mends changed the text of some
+expressions, so the draw of ``c4637ea`` is not the earlier one.
 
 .. table:: Mutant and coverage results
 
-   =======================  ========  ==============  ==============
-   Figure                   Bar       ``a94b1a6``     ``00ea6f4``
-   =======================  ========  ==============  ==============
-   mutants caught, all      26 of 30  28 of 30        29 of 30
-   mutants caught, control  14 of 20  19 of 20        19 of 20
-   survivors                          7, 30, 107      7, 107
-   lines covered            90%       98.6%           98.6%
-   branches covered         90%       96.9%           97.3%
-   =======================  ========  ==============  ==============
+   =======================  ========  ==============  ==============  ==============
+   Figure                   Bar       ``a94b1a6``     ``00ea6f4``     ``c4637ea``
+   =======================  ========  ==============  ==============  ==============
+   mutants caught, all      26 of 30  28 of 30        29 of 30        29 of 30
+   mutants caught, control  14 of 20  19 of 20        19 of 20        19 of 20
+   survivors                          7, 30, 107      7, 107          7, 108
+   lines covered            90%       98.6%           98.6%           98.6%
+   branches covered         90%       96.9%           97.3%           97.3%
+   =======================  ========  ==============  ==============  ==============
 
 Survivor 30, the timeout gate of facet timing stuck at 1, is now caught by
 run lines in case unlocked. Survivor 7 is the table-request hold and
-survivor 107 the enable of ``u_gate_s8``, both described above. The branch
-that case unlocked adds to the coverage is the saturation of the elapsed
-count.
+survivor 107 the enable of ``u_gate_s8``, both described above. In the draw
+of ``c4637ea`` that enable is mutant 108. The branch that case unlocked adds
+to the coverage is the saturation of the elapsed count. On ``c4637ea`` the
+design's own bench alone gives the same figures as both benches.
 
 Case unlocked lengthens run lines from 624 to 959 us of simulated time and
 from 1.1 to 1.6 s of wall time. With four jobs, the bench check took 29 s
 on ``a94b1a6`` and 24 s on ``00ea6f4``, of which the eight runs took
 11.4 s and 11.1 s together, and the mutant check took 225 s and 202 s. The
 whole function group (lock, design, bench, coverage and mutants) took 202 s
-on ``00ea6f4``.
+on ``00ea6f4``. On ``c4637ea``, with three jobs, the bench check took 28 s
+(run tests26-new), and its ten runs took 9.2 s of processor time together,
+of which 0.40 s was run period_race and 0.36 s run table_reset. The whole
+function group took 319 s there, with 125 s for coverage and 318 s for
+mutants, which both run the second bench as well.
