@@ -67,7 +67,9 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both +seed=1"
+      "+test=reset_both +seed=1",
+      "+test=period_race",
+      "+test=table_reset"
     ]
   },
   "spec": "doc/spec.rst",
