@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ==============================================================================
 # facet_timing_equivalence.sh
-# Induction proof of frozen against current facet timing
+# Induction proof of mended frozen against current facet timing
 # ==============================================================================
 
 set -u
@@ -24,7 +24,7 @@ fail() {
 # Tools and sources
 # ------------------------------------------------------------------------------
 
-for tool in git yosys python3 timeout; do
+for tool in git patch yosys python3 timeout; do
     command -v "$tool" >/dev/null || fail "$tool is not installed"
 done
 [ -f "$CURRENT" ] || fail "$CURRENT is missing"
@@ -40,6 +40,21 @@ git -C "$ROOT" show "$FROZEN_COMMIT:rtl/facet_timing.sv" > "$WORK/facet_timing_f
     fail "rtl/facet_timing.sv can't be read at $FROZEN_COMMIT"
 sed 's/^module facet_timing (/module facet_timing_frozen (/' "$WORK/facet_timing_frozen.orig" > "$FROZEN"
 [ "$(grep -c '^module facet_timing_frozen (' "$FROZEN")" -eq 1 ] || fail "the frozen module can't be renamed"
+
+# The two functional mends of 1eeae27 go onto the copy, as in the lockstep
+# script. Each hunk must apply without fuzz, and each added line must then
+# be found in the copy.
+MENDS=${EQUIVALENCE_MENDS:-$ROOT/scripts/facet_timing_mends.patch}
+[ -f "$MENDS" ] || fail "$MENDS is missing"
+patch -F0 -N -s --no-backup-if-mismatch -r - "$FROZEN" < "$MENDS" > "$WORK/mends.log" 2>&1 ||
+    fail "$MENDS does not apply to the frozen copy ($WORK/mends.log)"
+added=0
+while IFS= read -r line; do
+    grep -Fxq -- "$line" "$FROZEN" || fail "the frozen copy lacks a line of $MENDS: $line"
+    added=$((added + 1))
+done < <(sed -n 's/^+\([^+].*\)$/\1/p' "$MENDS")
+[ "$added" -gt 0 ] || fail "$MENDS adds no line"
+echo "$NAME: frozen copy of $FROZEN_COMMIT mended by $(basename "$MENDS"), $added lines added"
 
 export TMPDIR=/tmp
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ==============================================================================
 # facet_timing_lockstep.sh
-# Frozen against current facet timing in lockstep
+# Mended frozen against current facet timing in lockstep
 # ==============================================================================
 
 set -u
@@ -12,7 +12,7 @@ WORK=${LOCKSTEP_WORK:-$ROOT/build/lockstep}
 CURRENT=${LOCKSTEP_RTL:-$ROOT/rtl/facet_timing.sv}
 SEEDS=${LOCKSTEP_SEEDS:-1 2 3 4 5 6 7 8}
 CYCLES=${LOCKSTEP_CYCLES:-400000}
-JOBS=${LOCKSTEP_JOBS:-4}
+JOBS=${LOCKSTEP_JOBS:-3}
 LIMIT=${LOCKSTEP_TIMEOUT:-1800}
 FROZEN_COMMIT=b1fd885
 
@@ -25,7 +25,7 @@ fail() {
 # Tools and sources
 # ------------------------------------------------------------------------------
 
-for tool in git iverilog vvp verilator make python3 timeout; do
+for tool in git patch iverilog vvp verilator make python3 timeout; do
     command -v "$tool" >/dev/null || fail "$tool is not installed"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
@@ -56,6 +56,21 @@ git -C "$ROOT" show "$FROZEN_COMMIT:rtl/facet_timing.sv" > "$WORK/facet_timing_f
 sed 's/^module facet_timing (/module facet_timing_frozen (/' "$WORK/facet_timing_frozen.orig" > "$FROZEN"
 [ "$(grep -c '^module facet_timing_frozen (' "$FROZEN")" -eq 1 ] || fail "the frozen module can't be renamed"
 [ "$(grep -c '^module ' "$FROZEN")" -eq 1 ] || fail "the frozen file holds more than one module"
+
+# The two functional mends of 1eeae27 go onto the copy, so that the
+# comparison is with the frozen module as mended. Each hunk must apply
+# without fuzz, and each added line must then be found in the copy.
+MENDS=${LOCKSTEP_MENDS:-$ROOT/scripts/facet_timing_mends.patch}
+[ -f "$MENDS" ] || fail "$MENDS is missing"
+patch -F0 -N -s --no-backup-if-mismatch -r - "$FROZEN" < "$MENDS" > "$WORK/mends.log" 2>&1 ||
+    fail "$MENDS does not apply to the frozen copy ($WORK/mends.log)"
+added=0
+while IFS= read -r line; do
+    grep -Fxq -- "$line" "$FROZEN" || fail "the frozen copy lacks a line of $MENDS: $line"
+    added=$((added + 1))
+done < <(sed -n 's/^+\([^+].*\)$/\1/p' "$MENDS")
+[ "$added" -gt 0 ] || fail "$MENDS adds no line"
+echo "$NAME: frozen copy of $FROZEN_COMMIT mended by $(basename "$MENDS"), $added lines added"
 
 # Design files and bench runs, with the current facet timing as given
 LISTS=$(cd "$ROOT" && python3 -c '
