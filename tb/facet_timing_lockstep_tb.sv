@@ -94,6 +94,7 @@ module facet_timing_lockstep_tb;
     int unsigned edges_sent    = 0;
     int unsigned halves_sent   = 0;
     int unsigned period_writes = 0;
+    int unsigned period_above  = 0;
     int unsigned facet_writes  = 0;
     int unsigned other_writes  = 0;
     int unsigned reads         = 0;
@@ -172,6 +173,10 @@ module facet_timing_lockstep_tb;
                     reg_wdata[19:0] = 20'(pick(0, 20'h4FFFF));
                 else
                     reg_wdata[19:0] = 20'(pick(20'h50000, 20'hFFFFF));
+                // Bits 31:20 are cleared in three writes of four, because
+                // any of them set clamps the period to 0xFFFFF.
+                if (!chance(4))
+                    reg_wdata[31:20] = '0;
             end
             3, 4:    reg_addr = ADDR_FACET;
             5:       reg_addr = ADDR_LINE_COUNT;
@@ -183,12 +188,15 @@ module facet_timing_lockstep_tb;
         if (reg_valid) begin
             if (!reg_write)
                 reads++;
-            else if (reg_addr[11:5] == 7'd1 && reg_addr[1:0] == 2'd0)
+            else if (reg_addr[11:5] == 7'd1 && reg_addr[1:0] == 2'd0) begin
                 period_writes++;
-            else if (reg_addr == ADDR_FACET)
+                if (reg_wdata[31:20] != '0)
+                    period_above++;
+            end else if (reg_addr == ADDR_FACET) begin
                 facet_writes++;
-            else
+            end else begin
                 other_writes++;
+            end
         end
     endtask
 
@@ -260,8 +268,8 @@ module facet_timing_lockstep_tb;
         end
 
         @(negedge clk);
-        $display("lockstep: seed %0d, %0d starts (%0d at the timeout limit), %0d doubled (%0d at half a period), %0d missed, %0d PERIOD writes, %0d FACET writes, %0d other writes, %0d reads, %0d writes in a start's cycle",
-                 seed, starts_sent, edges_sent, doubles_sent + halves_sent, halves_sent, misses_sent, period_writes, facet_writes, other_writes, reads, same_cycle);
+        $display("lockstep: seed %0d, %0d starts (%0d at the timeout limit), %0d doubled (%0d at half a period), %0d missed, %0d PERIOD writes (%0d above the range), %0d FACET writes, %0d other writes, %0d reads, %0d writes in a start's cycle",
+                 seed, starts_sent, edges_sent, doubles_sent + halves_sent, halves_sent, misses_sent, period_writes, period_above, facet_writes, other_writes, reads, same_cycle);
         $display("lockstep: seed %0d, missed count %0d and rejected count %0d at the end",
                  seed, missed_count, rejected_count);
         $finish;
