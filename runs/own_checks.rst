@@ -75,7 +75,10 @@ every one of them.
                                      every setup path false; a path count of 0       clk_core failed; no setup path failed;
                                                                                      count refused, each exit 1
    scripts/facet_timing_lockstep.sh  copy of the current facet timing with           every random seed failed (first at
-                                     half_less one lower outside a start             cycle 25,233), exit 1
-   scripts/facet_timing_equivalence  the same copy                                   induction not proved (half_reached),
-   .sh                                                                               exit 1
+                                     half_less one lower outside a start; frozen     cycle 25,233); 2 and 10 of 18 runs failed;
+                                     copy mended by the clamp or the queue hunk      patch refused; each exit 1
+                                     only; a mends patch that does not apply
+   scripts/facet_timing_equivalence  the same copy; frozen copy mended by the clamp  induction not proved (half_reached);
+   .sh                               or the queue hunk only; a mends patch without   queue_push unproven, base case failed;
+                                     a hunk                                          patch refused; each exit 1
    ================================  ==============================================  ==========================================

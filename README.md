@@ -43,8 +43,10 @@ sign-off run (`runs/release_1_1.rst`).
 The RTL was frozen at commit `b1fd885`, and the outline with it: core
 2118.72 x 1413.72 um, die 2141.76 x 1428.84 um. Three later RTL changes in
 facet timing carry their reasons from the timing reports in their commits
-(`43867f5`, `d685850`, `d3bb6e3`). The run record "Facet timing against the
-frozen RTL" compares the changed module with the frozen one in lockstep
+(`43867f5`, `d685850`, `d3bb6e3`), and `1eeae27` mends two faults of the
+module on purpose. The run record "Facet timing against the mended frozen
+RTL" compares the current module with the frozen one, to which the two
+mends are applied (`scripts/facet_timing_mends.patch`), in lockstep
 simulation and by an induction proof. The proof holds for every output in
 every cycle after a single reset, and for every output but `phase_s2` under
 any sequence of resets, since a later reset clears `phase_s2` only in the
