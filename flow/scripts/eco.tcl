@@ -50,9 +50,15 @@ proc register_skew { clock } {
 set skew [register_skew clk_core]
 puts [format "clk_core register skew on the extraction: %.3f ns" $skew]
 
+# The tree is sized for skew in the first round only. Sized again in round
+# 2 of the release 1.2 build, it gained 3 ps (0.339 to 0.336 ns), and the
+# detailed route then left an untouched upper clock net open (DRT-0206 on
+# clknet_h2_1437).
+set size_tree [expr { $eco_round eq "round1" && $skew > $::env(ECO_SKEW_LIMIT) }]
+
 # The timer gives slack in seconds.
 set found [list \
-  skew        [expr { $skew > $::env(ECO_SKEW_LIMIT) }] \
+  skew        $size_tree \
   setup       [expr { [sta::worst_slack_cmd max] < 0 }] \
   hold        [expr { [sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) * 1e-9 }] \
   slew        [sta::max_slew_violation_count] \
@@ -228,7 +234,7 @@ if { $open > 0 } {
   # resized buffer keeps its nets, so their parasitics stay valid until the
   # router runs again.
   # Sizing that leaves the skew no better is undone.
-  if { $skew > $::env(ECO_SKEW_LIMIT) } {
+  if { $size_tree } {
     set tree_masters [dict create]
     foreach inst [$block getInsts] {
       if { [string match clkbuf_* [$inst getName]] } {
