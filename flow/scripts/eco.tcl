@@ -10,6 +10,32 @@ source $::env(FLOW_SCRIPTS)/wire_rc.tcl
 source $::env(FLOW_SCRIPTS)/clock_tree.tcl
 
 set block [ord::get_db_block]
+
+# Detailed routing in an ECO round left upper clock nets of the clock_upper
+# rule open while it reported no violation (release 1.2 build, round 1: 14
+# nets connected in 10_route, open in the round's extraction). The rule
+# comes off before the round, so the router treats their wide wires like
+# those of any other net.
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Spare gates and ties are dont_touch, which global_connect skips
+# (ODB-0383), so their supply pins are joined with dont_touch lifted.
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+
 file mkdir $::env(BUILD_DIR)/reports
 set eco_round [file tail $::env(ECO_OUTPUT)]
 set report $::env(BUILD_DIR)/reports/11_eco_$eco_round.txt
