@@ -24,14 +24,15 @@ another source. The block is signed off at release commit ``6b2a644``
 commit ``e4c3a99``) is the previous release.
 
 Ten tables of this sheet are written by ``scripts/datasheet.py``, and the
-script is rerun rather than the tables edited. It reads the committed
-hand-off views, the report of the release 1.1 sign-off run from release
-commit ``6b2a644`` (``build/signoff/scanrx-full/report.json`` of the
-release 1.1 build) and the port slack tables that the views stage of that
-build wrote (``build/scanrx/reports``)::
+script is rerun rather than the tables edited. It reads the hand-off views
+that the release 1.2 build wrote (``build/scanrx/views``), the report of
+that build's sign-off run (``build/signoff/scanrx-full/report.json``) and
+the port slack tables that the views stage of the build wrote
+(``build/scanrx/reports``)::
 
-   scripts/datasheet.py views build/signoff/scanrx-full/report.json \
-       build/scanrx/reports --release "release 1.1"
+   scripts/datasheet.py build/scanrx/views \
+       build/signoff/scanrx-full/report.json build/scanrx/reports \
+       --release "release 1.2"
 
 Its tables are pin sides, south edge pin order, antenna areas, supply
 straps, clock pins, input checks, clock to output, port slack, power and
@@ -76,7 +77,7 @@ to x = 1302.24 um, under the gap between the macro columns, the other five
 pins of its group have moved 2.4 um east, and seven of the nine scan_out
 pins have changed places. The west, east and north edges are unchanged.
 
-.. table:: Pin sides (release 1.1)
+.. table:: Pin sides (release 1.2)
 
    =====  =================================  ====  ======  ======  =======================
    Edge   Pins                               Bits  Layer   Pitch   Span along the edge
@@ -106,7 +107,7 @@ pin reaches one buffer or delay cell and no diode, and each output pin is
 driven by one sg13g2_buf_1 with no other input on its net. The areas are
 listed below.
 
-.. table:: Antenna areas of the signal pins in um2 (release 1.1 LEF abstract)
+.. table:: Antenna areas of the signal pins in um2 (release 1.2 LEF abstract)
 
    ============  =====  ================  ==============
    Pins          Count  Gate area         Diffusion area
@@ -119,7 +120,7 @@ listed below.
 The south edge, which the chip's clock, reset and test wiring meets, is
 listed below from east to west.
 
-.. table:: South edge pin order (release 1.1)
+.. table:: South edge pin order (release 1.2)
 
    ==========  =======  ===========  ======
    Pin         x (um)   Pin          x (um)
@@ -147,7 +148,7 @@ height. TopMetal2 is left to the chip, and the block draws no shape on it
 (check_topmetal2.py on the release 1.1 GDS found 0 shapes and 0 labels
 on TopMetal2). The straps are listed below, with x as the strap centre.
 
-.. table:: TopMetal1 supply straps (release 1.1 LEF abstract)
+.. table:: TopMetal1 supply straps (release 1.2 LEF abstract)
 
    ===  ======  ======  =======  ==================================  ==========
    Net  Straps  Width   Pitch    Centres                             Pin shapes
@@ -213,17 +214,17 @@ The clock pins are listed below with their load and the earliest and
 latest tree paths of the release 1.1 Liberty views, and with the mean
 register insertion from the release 1.1 sign-off report.
 
-.. table:: Clock pins (release 1.1 Liberty views and sign-off)
+.. table:: Clock pins (release 1.2 Liberty views and sign-off)
 
    ========  =======  =============  ===============  ===================
    Clock     Corner   Pin load (fF)  Tree paths (ns)  Mean insertion (ns)
    ========  =======  =============  ===============  ===================
-   clk_apb   slow     126.1          0.774 to 0.876   1.084
-   clk_apb   typical  -              -                0.685
-   clk_apb   fast     104.9          0.356 to 0.402   0.459
-   clk_core  slow     138.0          1.532 to 2.385   2.438
-   clk_core  typical  -              -                1.599
-   clk_core  fast     114.3          0.751 to 1.137   1.106
+   clk_apb   slow     95.7           0.753 to 0.824   0.989
+   clk_apb   typical  -              -                0.629
+   clk_apb   fast     81.1           0.347 to 0.383   0.427
+   clk_core  slow     88.9           1.213 to 1.942   1.977
+   clk_core  typical  -              -                1.260
+   clk_core  fast     75.7           0.554 to 0.863   0.855
    ========  =======  =============  ===============  ===================
 
 The arrival at the port registers and at the SRAM clocks is listed below,
@@ -287,27 +288,27 @@ The setup and hold values include the block's 5% derate. The clock to
 output times are nominal, so that the cell derate of the chip's constraints
 completes them.
 
-.. table:: Input checks in ns (release 1.1 Liberty views)
+.. table:: Input checks in ns (release 1.2 Liberty views)
 
-   ============  ========  ==========  =========  ==========  =========  =============
+   ============  ========  ==========  =========  ==========  =========  ==============
    Inputs        Clock     Setup slow  Hold slow  Setup fast  Hold fast  Pin load
-   ============  ========  ==========  =========  ==========  =========  =============
-   adc_*         clk_core  -0.669      1.728      -0.412      0.854      2.6 to 8.2 fF
-   apb_*         clk_apb   2.716       0.439      0.943       0.225      2.5 to 8.8 fF
-   scan_in[7:0]  clk_core  -0.859      1.605      -0.488      0.820      2.6 to 5.7 fF
-   scan_in[8]    clk_apb   0.049       0.216      -0.060      0.162      3.8 to 3.9 fF
-   ============  ========  ==========  =========  ==========  =========  =============
+   ============  ========  ==========  =========  ==========  =========  ==============
+   adc_*         clk_core  -0.321      1.324      -0.208      0.618      2.7 to 11.5 fF
+   apb_*         clk_apb   2.276       0.393      0.760       0.207      2.3 to 8.8 fF
+   scan_in[7:0]  clk_core  -0.497      1.355      -0.262      0.629      4.2 to 7.5 fF
+   scan_in[8]    clk_apb   0.028       0.221      -0.065      0.161      4.1 to 4.2 fF
+   ============  ========  ==========  =========  ==========  =========  ==============
 
-.. table:: Clock to output in ns at 20 fF (release 1.1 Liberty views)
+.. table:: Clock to output in ns at 20 fF (release 1.2 Liberty views)
 
    =============  ========  ==============  ==============
    Outputs        Clock     Slow            Fast
    =============  ========  ==============  ==============
-   adc_facet      clk_core  3.115 to 3.236  1.356 to 1.401
-   apb_*          clk_apb   1.367 to 1.621  0.604 to 0.687
-   feat_*         clk_core  2.779 to 3.115  1.280 to 1.394
-   scan_out[7:0]  clk_core  3.314 to 4.369  1.448 to 1.931
-   scan_out[8]    clk_apb   2.072 to 2.129  0.865 to 0.882
+   adc_facet      clk_core  2.674 to 2.843  1.131 to 1.188
+   apb_*          clk_apb   1.321 to 1.605  0.582 to 0.680
+   feat_*         clk_core  2.322 to 2.623  1.002 to 1.117
+   scan_out[7:0]  clk_core  2.737 to 4.508  1.154 to 1.896
+   scan_out[8]    clk_apb   1.943 to 1.993  0.820 to 0.833
    =============  ========  ==============  ==============
 
 The slack of each port group against the budgets, with the derate, is
@@ -315,17 +316,17 @@ listed below. It was computed with OpenSTA (in OpenROAD) by
 ``flow/scripts/handoff_sdc.tcl`` on the release 1.1 final database with
 the hand-off parasitics and the functional constraints.
 
-.. table:: Port slack in ns (release 1.1, OpenSTA, hand-off parasitics)
+.. table:: Port slack in ns (release 1.2, OpenSTA, hand-off parasitics)
 
    =========  ==========  =========  ==========  =========  ========================================
    Ports      Setup slow  Hold slow  Setup fast  Hold fast  Worst bits
    =========  ==========  =========  ==========  =========  ========================================
-   adc_* in   1.096       0.307      2.090       0.082      setup adc_fsc[6], hold adc_fsc[9]
-   adc_facet  1.670       0.835      2.395       0.257      setup adc_facet[0], hold adc_facet[1]
-                                                            (slow) and adc_facet[2] (fast)
-   apb_* in   5.741       0.324      8.029       0.100      setup apb_psel, hold apb_paddr[4]
-   apb_* out  8.589       0.440      9.092       0.150      setup apb_prdata[28], hold apb_prdata[1]
-   feat_*     3.564       0.507      4.159       0.182      setup feat_data[61], hold feat_data[27]
+   adc_* in   1.173       0.336      2.135       0.096      setup adc_valid, hold adc_fl2[11]
+   adc_facet  1.659       0.793      2.371       0.265      setup adc_facet[0], hold adc_facet[1]
+   apb_* in   6.234       0.329      8.236       0.100      setup apb_psel, hold apb_pwdata[20]
+   apb_* out  8.554       0.451      9.075       0.153      setup apb_prdata[25], hold apb_prdata[1]
+                                                            (slow) and apb_prdata[30] (fast)
+   feat_*     3.661       0.454      4.203       0.140      setup feat_data[40], hold feat_data[13]
                                                             (slow) and feat_valid (fast)
    =========  ==========  =========  ==========  =========  ========================================
 
@@ -511,30 +512,30 @@ sign-off report (check power). It was computed at the typical corner
 (1.20 V, 25 C) with the activity of a run without cell delays, so glitch
 power is left out, and it is an estimate.
 
-.. table:: Power at the workload (release 1.1 sign-off, estimate)
+.. table:: Power at the workload (release 1.2 sign-off, estimate)
 
    =============  ==========
    Part           Power (mW)
    =============  ==========
-   total          33.18
-   clock network  6.81
-   SRAM macros    12.89
-   registers      10.55
-   logic          2.92
-   leakage        0.012
+   total          38.16
+   clock network  10.17
+   SRAM macros    12.24
+   registers      12.64
+   logic          3.11
+   leakage        0.077
    =============  ==========
 
 The total is 27.6 mA from VDD at 1.20 V. The static IR drop of the block
 is listed below from the same run (check ir and its solver logs). It rests
 on the typical-corner power, so it is an estimate too.
 
-.. table:: Static IR drop (release 1.1 sign-off, estimate)
+.. table:: Static IR drop (release 1.2 sign-off, estimate)
 
    ====  =========  ========  =========  ==========================
    Rail  Drop (mV)  Drop (%)  Limit (%)  Worst node
    ====  =========  ========  =========  ==========================
-   VDD   1.60       0.133     3          x = 1331.76, y = 766.83 um
-   VSS   1.24       0.103     3          x = 1335.72, y = 763.18 um
+   VDD   1.21       0.101     3          x = 12.45, y = 797.41 um
+   VSS   0.76       0.063     3          x = 1331.76, y = 732.93 um
    ====  =========  ========  =========  ==========================
 
 "Talkeetna-ScanRx: requirements" states 3% per rail for the block and that
