@@ -16,12 +16,14 @@ macros inside. Its function, ports and registers are given in
 This sheet gives what the chip needs to place, connect, clock, test and
 time the block.
 
-Every figure below comes from release 1.1 (clean build of commit
-``d3bb6e3``), which one ``make signoff`` built from a clean checkout, and
-from the sign-off run of that build, unless a table or sentence names
-another source. The block is signed off at release commit ``6b2a644``
-(section 11). Release 1.0.1 (release
-commit ``e4c3a99``) is the previous release.
+Every figure below comes from release 1.2 and from the sign-off run of its
+build, unless a table or sentence names another source. One ``make
+signoff`` built release 1.2 from a clean checkout of commit ``1eeae27``.
+The checkout was moved to ``cd92a93``, which mends the ECO stage, while the
+build ran, and the ECO stage and every stage after it ran on that commit.
+The release commit is ``RELEASE_COMMIT``, and its sign-off status is given
+in section 11. Release 1.1 (release commit ``6b2a644``) is the previous
+release.
 
 Ten tables of this sheet are written by ``scripts/datasheet.py``, and the
 script is rerun rather than the tables edited. It reads the hand-off views
@@ -71,11 +73,10 @@ below.
 =======
 
 Each interface has its own edge. The pin sides and spans below were read
-from the pin-order view of release 1.1, which ``flow/scripts/views.tcl``
-writes from the final database. Against release 1.0.1, clk_core has moved
-to x = 1302.24 um, under the gap between the macro columns, the other five
-pins of its group have moved 2.4 um east, and seven of the nine scan_out
-pins have changed places. The west, east and north edges are unchanged.
+from the pin-order view of release 1.2, which ``flow/scripts/views.tcl``
+writes from the final database. The pin order is release 1.1's, and the
+release 1.2 sign-off found the rebuilt pin-order view equal to the one
+committed for release 1.1 (check rebuilt).
 
 .. table:: Pin sides (release 1.2)
 
@@ -102,7 +103,7 @@ each bit to the position that the pin-order view gives.
 
 Each signal pin of the LEF abstract gives, on its own layer, the gate area
 that a wire into it charges (ANTENNAGATEAREA) and the diffusion area that
-drains it (ANTENNADIFFAREA). In the release 1.1 final database each input
+drains it (ANTENNADIFFAREA). In the release 1.2 final netlist each input
 pin reaches one buffer or delay cell and no diode, and each output pin is
 driven by one sg13g2_buf_1 with no other input on its net. The areas are
 listed below.
@@ -145,8 +146,8 @@ listed below from east to west.
 The block owns Metal1 to Metal5 and TopMetal1. Its supply pins are the
 TopMetal1 straps of the grid, which run north to south over the full die
 height. TopMetal2 is left to the chip, and the block draws no shape on it
-(check_topmetal2.py on the release 1.1 GDS found 0 shapes and 0 labels
-on TopMetal2). The straps are listed below, with x as the strap centre.
+(check_topmetal2.py on the release 1.2 GDS found 0 shapes, 0 labels and
+0 TM2.bR spacing violations on TopMetal2). The straps are listed below, with x as the strap centre.
 
 .. table:: TopMetal1 supply straps (release 1.2 LEF abstract)
 
@@ -203,16 +204,17 @@ registers. A trunk from the pin feeds a balanced H-tree, whose taps feed
 local drivers. These feed the clock gates, each with its own driver, and
 below them mid and leaf buffers sized from their loads. The tree has no
 delay chains, no dummy loads and no useful-skew buffers. In the
-release 1.1 final netlist every clk_core flop sits 11 cells below the pin,
+release 1.2 final netlist every clk_core flop sits 12 cells below the pin,
 and each SRAM is clocked by a buffer at the level of the clock gates, three
-cells higher. The SRAM clocks therefore arrive up to 0.665 ns ahead of the
-mean at the slow corner. The release 1.1 sign-off measured 0.404 ns of
-clk_core register skew at the slow corner and 123.4 ps of clock-pin slew at
-the typical corner (check clocks, limit 150 ps).
+cells higher (``scripts/report_clock_tree.tcl``). The SRAM clocks
+therefore arrive up to 0.586 ns ahead of the mean at the slow corner. The
+release 1.2 sign-off measured 0.315 ns of clk_core register skew at the
+slow corner and 128.9 ps of clock-pin slew at the typical corner (check
+clocks, limit 150 ps).
 
 The clock pins are listed below with their load and the earliest and
-latest tree paths of the release 1.1 Liberty views, and with the mean
-register insertion from the release 1.1 sign-off report.
+latest tree paths of the release 1.2 Liberty views, and with the mean
+register insertion from the release 1.2 sign-off report.
 
 .. table:: Clock pins (release 1.2 Liberty views and sign-off)
 
@@ -228,32 +230,35 @@ register insertion from the release 1.1 sign-off report.
    ========  =======  =============  ===============  ===================
 
 The arrival at the port registers and at the SRAM clocks is listed below,
-from check_port_registers.tcl on the release 1.1 final database with the
-hand-off parasitics. Its mean over every flop of each clock equals the
-sign-off mean above at both corners.
+from check_port_registers.tcl on the release 1.2 final database with the
+hand-off parasitics. Its mean over every flop of each clock, the 416 spare
+flops of clk_core included (section 7), equals the sign-off mean above at
+both corners.
 
-.. table:: Clock arrival at port registers and SRAM clocks in ns (release 1.1)
+.. table:: Clock arrival at port registers and SRAM clocks in ns (release 1.2)
 
    ========  ======  ==============  ======  ==============
    Clock     Corner  Port registers  Offset  SRAM clocks
    ========  ======  ==============  ======  ==============
-   clk_core  slow    2.265 to 2.499  0.173   1.772 to 1.962
-   clk_core  fast    1.021 to 1.143  0.086   0.819 to 0.916
-   clk_apb   slow    1.070 to 1.103  0.019   none
-   clk_apb   fast    0.455 to 0.466  0.006   none
+   clk_core  slow    1.836 to 1.994  0.141   1.391 to 1.479
+   clk_core  fast    0.788 to 0.866  0.067   0.605 to 0.648
+   clk_apb   slow    0.980 to 1.005  0.016   none
+   clk_apb   fast    0.422 to 0.434  0.008   none
    ========  ======  ==============  ======  ==============
 
 The register skew of clk_core, the latest minus the earliest flop, is
-0.404 ns at the slow corner and 0.198 ns at the fast corner, and that of
-clk_apb 0.083 and 0.040 ns (``scripts/report_clock_tree.tcl`` on the release
-1.1 final database with the sign-off run's parasitics, without the 5% late
-derate).
+0.330 ns at the slow corner and 0.147 ns at the fast corner, and that of
+clk_apb 0.070 and 0.035 ns (``scripts/report_clock_tree.tcl`` on the release
+1.2 final database with the sign-off run's parasitics, with the 5% late
+derate). Without the derate the slow-corner skew of clk_core is the
+sign-off figure above, 0.315 ns.
 
 The offset is the largest distance of a port register's arrival from the
 mean over every flop of the clock. The limit of check_port_registers.tcl is
-0.300 ns for clk_core and 0.400 ns for clk_apb. The release 1.1 sign-off's
+0.300 ns for clk_core and 0.400 ns for clk_apb. The release 1.2 sign-off's
 own measure of the port skew, on its wider set of port registers, is
-0.173 ns at worst against its limit of 0.500 ns (check clocks).
+0.146 ns at worst against its limit of 0.500 ns (check clocks). Its worst
+register is spare_g035_flop_0, the last flop of scan chain 7.
 
 The port budgets count from the mean register arrival (section 5). The
 chip's tree must therefore deliver each clock to the block's pin so that
@@ -279,7 +284,7 @@ registers. Each input was driven by sg13g2_buf_4 and each output drove
    apb_*       clk_apb   10.0 ns in, out   APB3 fabric
    ==========  ========  ================  ===================================
 
-The release 1.1 Liberty views give the input checks and output delays
+The release 1.2 Liberty views give the input checks and output delays
 below, at the block's clock pin with the block's own tree included. A
 negative setup time lets the data arrive after the clock edge at the pin.
 Each cell holds the worst bit of the group, the pin load spans both views,
@@ -313,7 +318,7 @@ completes them.
 
 The slack of each port group against the budgets, with the derate, is
 listed below. It was computed with OpenSTA (in OpenROAD) by
-``flow/scripts/handoff_sdc.tcl`` on the release 1.1 final database with
+``flow/scripts/handoff_sdc.tcl`` on the release 1.2 final database with
 the hand-off parasitics and the functional constraints.
 
 .. table:: Port slack in ns (release 1.2, OpenSTA, hand-off parasitics)
@@ -331,13 +336,14 @@ the hand-off parasitics and the functional constraints.
    =========  ==========  =========  ==========  =========  ========================================
 
 Every port meets setup and hold at both corners. The worst hold slack of
-``adc_sos_time`` is 0.190 ns at the fast corner. Timed with the hand-off
-constraints, the release 1.1 Liberty views give at most 0.077 ns more
-setup slack and at most 0.070 ns less hold slack than the flat timing of
+``adc_sos_time`` is 0.185 ns at the fast corner. Timed with the hand-off
+constraints, the release 1.2 Liberty views give at most 0.069 ns more
+setup slack and at most 0.062 ns less hold slack than the flat timing of
 the final database (check_views_timing.py in the release build's
-``make signoff``, largest at adc_facet[0]).
+``make signoff``, largest at the slow corner, at feat_data[24] in the
+functional mode and scan_out[7] in shift).
 
-The release 1.1 mode constraints hold each outside delay as a plain value
+The release 1.2 mode constraints hold each outside delay as a plain value
 against its clock port, so they time the block without the sign-off tools.
 Each value is the budget plus the clock arrival at the register that the
 flow's constraints take as reference, late for ``-max`` and early for
@@ -377,7 +383,7 @@ the APB side sees the core enter reset, ends with ``apb_pslverr`` = 1
 clk_apb cycle after ``rst_core_n`` rises therefore also fails where
 ``rst_apb_n`` rose 2 or more clk_apb cycles earlier, because the APB side
 sees the release 2 to 3 clk_apb cycles later. The bench runs reset_core,
-reset_apb and reset_both cover these cases and passed in the release 1.1
+reset_apb and reset_both cover these cases and passed in the release 1.2
 sign-off.
 
 Inside the block the pin resets are bounded at 8.0 ns to their
@@ -388,31 +394,33 @@ resets act directly on the flops.
 7. Scan
 =======
 
-Full scan replaces every one of the 5,253 flops, and nine chains are
-stitched by clock domain and location, then reordered along the leaves of
-the clock tree. The chains below were traced from ``scan_in`` to
-``scan_out`` in the release 1.1 final netlist.
+Full scan replaces every one of the 5,253 functional flops, and the 416
+spare flops (section 12) are scan flops too, so the chains hold 5,669
+flops. Nine chains are stitched by clock domain and location, then
+reordered along the leaves of the clock tree. The chains below were traced
+from ``scan_out`` back to ``scan_in`` in the release 1.2 final netlist.
 
-.. table:: Scan chains (release 1.1)
+.. table:: Scan chains (release 1.2)
 
-   =====  ========  =====  ====================================================
-   Chain  Clock     Flops  Last flop
-   =====  ========  =====  ====================================================
-   0      clk_core  645    u_line_buffer.u_slot0.bypass_run[6]
-   1      clk_core  646    u_feature_out.width_s15[3]
-   2      clk_core  645    u_line_buffer.u_slot1.expected_line[15]
-   3      clk_core  646    u_feature_out.feat_data[34]
-   4      clk_core  645    u_line_buffer.u_slot2.stored_odd_s11[43]
-   5      clk_core  646    u_resampler.u_fir_halo.delay_line[48]
-   6      clk_core  645    u_facet_timing.update_base[7]
-   7      clk_core  646    u_correction.g_gain[3].high_s9[2]
-   8      clk_apb   89     u_apb_slave.apb_prdata[13]
-   =====  ========  =====  ====================================================
+   =====  ========  =====  ===========  ==========================================
+   Chain  Clock     Flops  Spare flops  Last flop
+   =====  ========  =====  ===========  ==========================================
+   0      clk_core  697    92           spare_g193_flop_0
+   1      clk_core  698    38           spare_g175_flop_0
+   2      clk_core  697    36           u_line_buffer.line_s11[21]
+   3      clk_core  698    58           u_feature_out.feat_data[13]
+   4      clk_core  697    36           u_line_buffer.u_slot2.stored_even_s11[37]
+   5      clk_core  698    46           u_facet_timing.inc_next[13]
+   6      clk_core  697    30           u_correction.g_gain[2].high_s9[6]
+   7      clk_core  698    80           spare_g035_flop_0
+   8      clk_apb   89     0            u_apb_slave.hold_addr[7]
+   =====  ========  =====  ===========  ==========================================
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain ends on
-the first stage of a synchronizer. The scan shift simulation of the
-release 1.1 final netlist shifted 21,120 bits of walking zero and 0011
-through every chain and read them out as sent. The test pins are used as
+the first stage of a synchronizer. A spare flop captures 0, since its D
+input is tied low. The scan shift simulation of the release 1.2 final
+netlist shifted 22,784 bits of walking zero and 0011 through every chain
+and read them out as sent. The test pins are used as
 listed below.
 
 .. table:: Test pins
@@ -440,9 +448,9 @@ RM_IHPSG13_1P_512x64_c2_bm_bist and one RM_IHPSG13_1P_256x64_c2_bm_bist).
 They are not scanned. Their BIST ports, a second set of enable, address
 and data pins for a BIST controller, are tied off inside the block, so no
 BIST of the chip can reach them. The ties below were read from the release
-1.1 final netlist, in which every tied macro pin has a tie cell of its own.
+1.2 final netlist, in which every tied macro pin has a tie cell of its own.
 
-.. table:: Tied SRAM pins (release 1.1 final netlist)
+.. table:: Tied SRAM pins (release 1.2 final netlist)
 
    ===========================================  =====  ==================================
    Pins                                         Tie    Note
@@ -465,7 +473,7 @@ The GDS holds the macros' layout in full, merged from the flow's copies of
 the kit's sg13g2_sram library under the kit's cell names. These copies
 match the library's GDS on every drawn layer, and the library's copy has
 one more shape, a prBoundary.boundary box over the whole macro. The
-sign-off DRC and LVS of release 1.1 treat the macros as black boxes and
+sign-off DRC and LVS of release 1.2 treat the macros as black boxes and
 do not check inside them.
 
 9. Feature-pixel field map
@@ -475,7 +483,7 @@ Each strobed pixel gives one feature pixel, in strobe order, with
 ``feat_valid`` = 1 for one cycle and no back-pressure. ``feat_data`` holds
 its last value while ``feat_valid`` is 0, and both are 0 after core reset.
 At the nominal period of 2048 samples per facet one feature pixel comes per
-2.0 valid cycles (release 1.1 sign-off, workload run of the bench). Because
+2.0 valid cycles (release 1.2 sign-off, workload run of the bench). Because
 a period is at least 1280 samples, pixels come at most 0.8 per valid sample
 on average, and a line gives at most four in any five consecutive valid
 samples. Where a start of scan cuts a line, the old line's last four pixels
@@ -507,7 +515,7 @@ against the classifier before tape-out.
 10. Power and IR drop
 =====================
 
-The power at the bench's workload is listed below from the release 1.1
+The power at the bench's workload is listed below from the release 1.2
 sign-off report (check power). It was computed at the typical corner
 (1.20 V, 25 C) with the activity of a run without cell delays, so glitch
 power is left out, and it is an estimate.
@@ -525,7 +533,10 @@ power is left out, and it is an estimate.
    leakage        0.077
    =============  ==========
 
-The total is 27.6 mA from VDD at 1.20 V. The static IR drop of the block
+The total is 31.8 mA from VDD at 1.20 V. It is 4.98 mW above the
+release 1.1 sign-off's 33.18 mW, of which 3.35 mW is in the clock network
+(6.81 mW in release 1.1) and 2.09 mW in the registers (10.55 mW). The
+static IR drop of the block
 is listed below from the same run (check ir and its solver logs). It rests
 on the typical-corner power, so it is an estimate too.
 
@@ -541,8 +552,8 @@ on the typical-corner power, so it is an estimate too.
 "Talkeetna-ScanRx: requirements" states 3% per rail for the block and that
 the limit is shared between the levels of a hierarchy, whose drops add. It
 states no budget for the chip. If the chip keeps 3% per rail from its
-supply to the block's cells, the block leaves 2.87% on VDD (34.4 mV at
-1.20 V) and 2.90% on VSS (34.8 mV) to the chip's grid, the TopMetal2 straps
+supply to the block's cells, the block leaves 2.90% on VDD (34.8 mV at
+1.20 V) and 2.94% on VSS (35.2 mV) to the chip's grid, the TopMetal2 straps
 and the TopMetal1 straps between them.
 
 11. Sign-off status
