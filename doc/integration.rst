@@ -559,48 +559,55 @@ and the TopMetal1 straps between them.
 11. Sign-off status
 ===================
 
-The sign-off command checked the release 1.1 final database in both modes
-at every corner, with nothing pending. Run from release commit
-``6b2a644`` on the release 1.1 build, it ended as follows, and the run with
-``--release`` gave the same verdict::
-
-   SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults
-
-The first run, from ``d3bb6e3`` itself, ended as follows::
+The sign-off command checked the release 1.2 final database in both modes
+at every corner, with nothing pending. Its run in the release build's
+``make signoff`` (``build/signoff/scanrx-full``, on ``cd92a93``) ended as
+follows::
 
    SIGNOFF FAIL scanrx (not signed off): 29 passed; failed: rebuilt, record; not applicable: frozen, levels, faults
 
 Its two failed checks compare the build with the views and the run record
-committed for release 1.0.1, which the release commit replaces. Every
-committed view differs from the rebuilt one (check rebuilt), and four
-recorded figures differ from the build's by more than the record allows
-(check record). They are listed below.
+committed for release 1.1, which the release commit replaces. The
+committed LEF abstract, both Liberty views and the four mode constraint
+files differ from the rebuilt ones, and the pin-order view is equal (check
+rebuilt). Four recorded figures differ from the build's by more than the
+record allows (check record). They are listed below.
 
-.. table:: Figures against the release 1.0.1 record (release 1.1 sign-off)
+.. table:: Figures against the release 1.1 record (release 1.2 sign-off)
 
    =========================  =============  =============  =========
-   Figure                     Release 1.0.1  Release 1.1    Tolerance
+   Figure                     Release 1.1    Release 1.2    Tolerance
    =========================  =============  =============  =========
-   cell area (um2)            846,575        739,508        16,900
-   power, estimate (mW)       55.26          33.18          1.11
-   setup slack (ns)           +0.025         +0.218         0.174
-   wire length (um)           2,626,640      2,416,067      52,500
+   cell area (um2)            739,508        831,463        14,800
+   power, estimate (mW)       33.18          38.16          0.66
+   timed endpoints            23,432         24,290         469
+   wire length (um)           2,416,070      2,608,237      48,300
    =========================  =============  =============  =========
+
+The other 29 checks passed. The 6,864 cells of the spare groups
+(section 12) take about 83,000 um2 in the final netlist by the kit's
+Liberty areas, which is most of the rise in cell area. The run with ``--release`` on the release commit ended as follows::
+
+   RELEASE_VERDICT
 
 Every own check of the project passed on the same database in the release
-build's ``make signoff``. Setup slack is +0.218 ns at the slow corner and
-hold slack +0.054 ns at the fast corner, and every port meets setup and
-hold (section 5). The points below are for the chip team.
+build's ``make signoff``: the enable and broadcast report and
+check_port_registers.tcl at both corners, check_topmetal2.py, the
+four-state and scan shift simulations and the three checks of the hand-off
+views. Setup slack is +0.113 ns at the slow corner, 0.105 ns less than in
+release 1.1 and within the record's tolerance of 0.174 ns, and hold slack
+is +0.059 ns at the fast corner. Every port meets setup and hold
+(section 5). The points below are for the chip team.
 
-.. table:: Points for integration (release 1.1)
+.. table:: Points for integration (release 1.2)
 
    ==============  ====================================================================
    Item            Note
    ==============  ====================================================================
-   port registers  clk_core port registers lie 0.173 ns from the mean arrival at the
+   port registers  clk_core port registers lie 0.141 ns from the mean arrival at the
                    slow corner, against the 0.300 ns limit
    clock pins      the views assume an ideal edge at the clock ports, and a weak driver
-                   costs up to 77 ps of port slack at the slow corner
+                   costs up to 69 ps of port slack at the slow corner
    decks           the kit's extra DRC rules and density rules were not run on the
                    block, so the chip's fill and density checks must cover them
    SRAM macros     DRC and LVS treat the kit's SRAM macros as black boxes
