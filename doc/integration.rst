@@ -190,6 +190,32 @@ TopMetal1 pin shape held at the supply over its whole length, so the drop
 along the TopMetal1 straps between the chip's TopMetal2 straps belongs to
 the chip's share.
 
+The rows that the logic and the spare groups leave free hold the kit's
+decap cells, with plain fill only in gaps too short for a decap. They add
+capacitance between VDD and VSS inside the block, which the chip's supply
+analysis can count. The figures below were read by
+``scripts/report_decap.tcl`` from the release 1.2 final database. Its
+capacitance per cell comes from ngspice on the kit's typical models at
+1.20 V and 25 C (``scripts/decap_capacitance.sh``), so the capacitance is
+an estimate.
+
+.. table:: Decap fill (release 1.2 final database)
+
+   ======================================  =============
+   Figure                                  Value
+   ======================================  =============
+   sg13g2_decap_8                          75,757 cells
+   sg13g2_decap_4                          9,540 cells
+   decap area                              1,031,412 um2
+   share of the core area                  34.4%
+   capacitance, typical corner             2,858 pF
+   capacitance within 50 um of a clock
+   buf_16 or buf_8                         1,793 pF
+   ======================================  =============
+
+By the kit's typical Liberty values the decaps leak 0.064 mW, most of the
+block's 0.077 mW of leakage (section 10).
+
 4. Clocks
 =========
 
@@ -612,3 +638,48 @@ is +0.059 ns at the fast corner. Every port meets setup and hold
                    block, so the chip's fill and density checks must cover them
    SRAM macros     DRC and LVS treat the kit's SRAM macros as black boxes
    ==============  ====================================================================
+
+12. Changes from release 1.1
+============================
+
+Release 1.2 keeps the outline, the pins, the macro places and the port
+budgets of release 1.1. The changes that the chip sees are listed below.
+
+.. table:: Changes from release 1.1
+
+   ==============  =========================================================================
+   Change          Effect for the chip
+   ==============  =========================================================================
+   spare groups    208 groups of 33 spare cells for metal-only ECOs, with two scan flops
+                   each in chains 0 to 7 (section 7)
+   decap fill      2,858 pF between VDD and VSS, an estimate (section 3)
+   clock tree      clk_core mean insertion of 1.977 ns at the slow corner against
+                   2.438 ns, and 88.9 fF of clk_core pin load against 138.0 fF (section 4)
+   PERIOD writes   a write with any of bits 31:20 set gives 0xFFFFF, where release 1.1
+                   clamped bits 19:0 alone (0x00100000 gave 0x50000)
+   INCREMENT       follows a PERIOD write within 64 clk_core cycles also when the write
+                   falls in the cycle in which the divider takes that facet, where release
+                   1.1 kept the old value until the next change of that PERIOD
+   facet table     keeps its contents when rst_core_n is asserted during a pixel's table
+                   read, where release 1.1 could write a table word
+   ==============  =========================================================================
+
+The last three rows are RTL changes of commit ``1eeae27``, specified in
+"Talkeetna-ScanRx interface", section 3, and "Talkeetna-ScanRx block
+specification", sections 2.2 and 5.2. The bench runs apb, period_race and
+table_reset cover them and passed in the release 1.2 sign-off.
+
+The spare groups are named ``spare_g000`` to ``spare_g207``, and their
+cells ``spare_gNNN_KIND_K``. Every gate input of a spare sits on a tie-low
+net of its group and every gate output is unconnected, so the netlist views
+and the GDS hold cells with open outputs. The kinds and counts of a group
+are given in "Talkeetna-ScanRx metal-only ECO", section 6.
+``scripts/spare_fit.tcl`` on the release 1.2 final database passed. Every
+logic cell lies at most 128.3 um from a complete group and has at least 44
+spare gates and 4 spare flops within 150 um.
+
+A metal-only ECO of the block keeps every cell and its place, the base
+layers, the pin shapes, the pin order and the outline ("Talkeetna-ScanRx
+metal-only ECO", sections 1 and 4). The chip therefore keeps the block's
+place and pin connections, and the ECO comes with hand-off views of its
+own.
