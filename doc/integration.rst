@@ -19,8 +19,8 @@ time the block.
 Every figure below comes from release 1.2 and from the sign-off run of its
 build, unless a table or sentence names another source. One ``make
 signoff`` built release 1.2 from a clean checkout of commit ``1eeae27``.
-The checkout was moved to ``cd92a93``, which mends the ECO stage, while the
-build ran, and the ECO stage and every stage after it ran on that commit.
+While the build ran, its checkout was moved to ``cd92a93``, which mends
+the ECO stage, and the ECO stage and every later stage ran on that commit.
 The release commit is ``RELEASE_COMMIT``, and its sign-off status is given
 in section 11. Release 1.1 (release commit ``6b2a644``) is the previous
 release.
@@ -446,8 +446,7 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain ends on
 the first stage of a synchronizer. A spare flop captures 0, since its D
 input is tied low. The scan shift simulation of the release 1.2 final
 netlist shifted 22,784 bits of walking zero and 0011 through every chain
-and read them out as sent. The test pins are used as
-listed below.
+and read them out as sent. The test pins are used as listed below.
 
 .. table:: Test pins
 
@@ -561,10 +560,11 @@ power is left out, and it is an estimate.
 
 The total is 31.8 mA from VDD at 1.20 V. It is 4.98 mW above the
 release 1.1 sign-off's 33.18 mW, of which 3.35 mW is in the clock network
-(6.81 mW in release 1.1) and 2.09 mW in the registers (10.55 mW). The
-static IR drop of the block
-is listed below from the same run (check ir and its solver logs). It rests
-on the typical-corner power, so it is an estimate too.
+(6.81 mW in release 1.1) and 2.09 mW in the registers (10.55 mW).
+
+The static IR drop of the block is listed below from the same run (check
+ir and its solver logs). It rests on the typical-corner power, so it is an
+estimate too.
 
 .. table:: Static IR drop (release 1.2 sign-off, estimate)
 
@@ -661,7 +661,7 @@ budgets of release 1.1. The changes that the chip sees are listed below.
                    falls in the cycle in which the divider takes that facet, where release
                    1.1 kept the old value until the next change of that PERIOD
    facet table     keeps its contents when rst_core_n is asserted during a pixel's table
-                   read, where release 1.1 could write a table word
+                   read, where such a reset could write a table word in release 1.1
    ==============  =========================================================================
 
 The last three rows are RTL changes of commit ``1eeae27``, specified in
