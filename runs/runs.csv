@@ -28,3 +28,6 @@ release-1.1,d3bb6e3,sign-off,0.218,0,0.054,0,0,1733303,"release 1.1 build: clean
 eco-trial-dev,9154f89,metal ECO and sign-off (development database),0.218,0,0.054,,0,1753421,"trial change list on release 1.1's final database with 56 scratch spare groups; 4 nets rerouted and no cell changed; sign-off 27 passed, grid, ir and antenna failed on faults of the development database, record has no ECO rows"
 trial-1.2-T1,dc0936a,ECO round 1 (stopped in its detailed route),-0.465,-5.296,0.005,0,0,1751142,"first trial of release 1.2: 142 spare groups on a 100 um checkerboard, decaps in the fill, upper clock nets 0.40 um wide on Metal4 and Metal5; route stage 4318 s; figures on the routed extraction; DRC of the routed layout passed with decaps; skew 0.337 ns with derate; round 1 estimated +0.198 ns then DRT-1231 on an untouched SRAM pin; 26 logic cells over 150 um from a spare group"
 trial-1.2-T2,c350703,detailed route,-0.354,-4.806,0.023,0,0,1786735,"release 1.2 plan: 208 spare groups on a 130 um lattice with two in reach; placement -0.029 ns at 60% utilization; global route -0.665 ns (u_facet_timing.divisor to quotient); route stage 4506 s; figures on the routed extraction; skew 0.363 ns with derate; spare fit passed at placement (127.4 um worst, 44 gates and 4 flops within 150 um, 1.2.1 change at 5.0 to 16.0 times its need)"
+rel12-eco-a,1eeae27,timing ECO (stopped),0.151,0,0.058,0,0,,"release 1.2 build, first ECO run: placement +0.080 ns, global route -0.172 ns, route stage 2586 s, routed extraction -0.565 ns; round 1 to +0.151 ns; round 2 sized the tree for 3 ps and its detailed route stopped with DRT-0206 on the untouched upper clock net clknet_h2_1437"
+rel12-eco-b,ac3b20b,sign-off (failed),0.151,0,0.058,0,,,"release 1.2 build, second ECO run (tree sized in round 1 only): round 1 as before, round 2 clean; sign-off failed parasitics (14 clock_upper nets left open by round 1's detailed route, with no violation reported) and grid (12896 supply pins of dont_touch spare cells on no net, ODB-0383); figures read on the open nets"
+release-1.2,cd92a93,sign-off,0.113,0,0.059,0,0,1825258,"release 1.2 build, third ECO run (rule taken off before the rounds, spare supply pins joined): round 1 -0.565 to +0.113 ns extracted, round 2 clean; sign-off failed only rebuilt and record against release 1.1; mean 1.977 ns, skew 0.315 ns, clock power 10.17 mW of 38.16 mW; 96 hold delay cells; 208 spare groups; 85297 decaps, 2858 pF (estimate)"
