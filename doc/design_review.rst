@@ -30,8 +30,9 @@ Findings R2-1 to R2-6 came from a second reading of the plan. Findings
 R3-1 to R3-5 came from the review of the release 1.2 plan, which adds spare
 cells, decoupling fill and a metal-only ECO stage to the layout. The runs
 named for them are the trial builds T1 and T2 of release 1.2
-(``runs/release_1_2_trial.rst``). Four stay open until the release build
-and the ECO trial on it have run. Findings R4-1 to R4-3 are faults of the
+(``runs/release_1_2_trial.rst``), the release 1.2 build and the ECO trial
+on its final database (``runs/release_1_2.rst``,
+``runs/metal_eco_trial.rst``). Findings R4-1 to R4-3 are faults of the
 released RTL, each shown by an input that breaks a rule of the
 specification. Their tests fail on the RTL of ``59234ca`` and pass on the
 mended RTL (``runs/rtl_mends_tests.rst``).
@@ -90,20 +91,20 @@ mended RTL (``runs/rtl_mends_tests.rst``).
            only be clocked later as a ninth load on a            tied low, stitched into the chains like     T2 placement (every
            leaf (fanout limit 8), and the scan                   any flop, so the scan scripts need no       scan flop chained)
            scripts count every scan flop                         spare list
-   R3-2    Fill placed after an ECO round's last       serious   decaps go in before each detailed route     DRC of T1's routed      open
-           route puts decaps on routed Metal1                    and around antenna repair, plain fill       layout passed; ECO
-           (M1.b)                                                only after the last route                   rounds' decaps not yet
-   R3-3    A mix of one cell of each kind per group    serious   mix set from the synthesis of a sample      scripts/spare_fit.tcl   open
-           holds too few nand2 and inv cells near                change, the period clamp of bits 31:20,     passed on the T2
-           the PERIOD write logic for a change of                onto the spare kinds (21 inv, 23 nand2, 8   placement; release
-           about 55 gates                                        nor2, 3 buf_4) with half again near the     database not yet
+   R3-2    Fill placed after an ECO round's last       serious   decaps go in before each detailed route     DRC of the release 1.2  closed
+           route puts decaps on routed Metal1                    and around antenna repair, plain fill       sign-off, after its
+           (M1.b)                                                only after the last route                   ECO round
+   R3-3    A mix of one cell of each kind per group    serious   mix set from the synthesis of a sample      scripts/spare_fit.tcl   closed
+           holds too few nand2 and inv cells near                change, the period clamp of bits 31:20,     passed on the release
+           the PERIOD write logic for a change of                onto the spare kinds (21 inv, 23 nand2, 8   1.2 final database
+           about 55 gates                                        nor2, 3 buf_4) with half again near the
                                                                  write_period drivers
-   R3-4    A frozen check that starts from the         serious   start is the release's final database       frozen check of the     open
+   R3-4    A frozen check that starts from the         serious   start is the release's final database       frozen check of the     closed
            routed database before the timing ECO                 (build/scanrx/11_final.odb), which make     ECO trial
-           counts the ECO's own cells as changes                 rebuilds and the GDS is streamed from
-   R3-5    An ECO trial judged by the frozen check     serious   the trial runs the ECO's whole sign-off     ECO trial sign-off run  open
-           alone misses antenna, slew and                        configuration with its own output folder
-           capacitance on the longer rerouted wires
+           counts the ECO's own cells as changes                 rebuilds and the GDS is streamed from       release 1.2
+   R3-5    An ECO trial judged by the frozen check     serious   the trial runs the ECO's whole sign-off     ECO trial sign-off run  closed
+           alone misses antenna, slew and                        configuration with its own output folder    on release 1.2: all
+           capacitance on the longer rerouted wires                                                          passed but record
    R4-1    A change of P[f] in the cycle in which the  serious   f is queued again when the divider takes    bench run period_race   closed
            divider takes f from its queue is lost, so            it in the cycle of the change (spec 2.2)    and the divider start
            INCREMENT[f] keeps the replaced period                                                            monitor

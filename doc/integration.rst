@@ -17,11 +17,12 @@ This sheet gives what the chip needs to place, connect, clock, test and
 time the block.
 
 Every figure below comes from release 1.2 and from the sign-off run of its
-build, unless a table or sentence names another source. One ``make
-signoff`` built release 1.2 from a clean checkout of commit ``1eeae27``.
-While the build ran, its checkout was moved to ``cd92a93``, which mends
-the ECO stage, and the ECO stage and every later stage ran on that commit.
-The release commit is ``RELEASE_COMMIT``, and its sign-off status is given
+build, unless a table or sentence names another source. The release 1.2
+build started with ``make signoff`` from a clean checkout of commit
+``1eeae27``. Its checkout was then moved to ``cd92a93``, which mends the
+ECO stage, and ``make signoff`` ran the ECO stage and every later stage
+again on that commit.
+The release commit is ``dcc8d76``, and its sign-off status is given
 in section 11. Release 1.1 (release commit ``6b2a644``) is the previous
 release.
 
@@ -614,7 +615,7 @@ The other 29 checks passed. The 6,864 cells of the spare groups
 (section 12) take about 83,000 um2 in the final netlist by the kit's
 Liberty areas, which is most of the rise in cell area. The run with ``--release`` on the release commit ended as follows::
 
-   RELEASE_VERDICT
+   SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults
 
 Every own check of the project passed on the same database in the release
 build's ``make signoff``: the enable and broadcast report and

@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. metal_eco_trial.rst
-.. Trial metal-only ECO on a development database
+.. Trial metal-only ECOs on a development and a release database
 .. ===========================================================================
 
-===============================================
-Trial metal-only ECO on a development database
-===============================================
+=============================================================
+Trial metal-only ECOs on a development and a release database
+=============================================================
 
 1. Run
 ======
@@ -154,3 +154,41 @@ The synthesis of a patched source copy did not run, because the
 trial has no patch. The bench reads its cases from ``tests/cases`` under
 the project's root, so a patch to the cases would not reach the sign-off
 bench.
+
+6. Trial on the release 1.2 database
+====================================
+
+The trial was run again on the final database of release 1.2, in a copy
+of its build folder and a checkout of cd92a93 with the change list of
+``eco/trial/changes.txt`` as committed after the release. The change list
+now uses ``spare_g169_inv_3`` and ``spare_g169_inv_1``, the free inverter
+pair nearest the load (79 um), since group 38 of the development database
+does not exist there. ``make -o eco -o synth metal_eco_finish ECO=trial``
+took 1,450 s for the edit stage (four threads, beside the release's
+sign-off run), 81 s for the GDS and 224 s for the views. The report
+reads::
+
+   connect    spare_g169_inv_3 A to facet_s11\[1\] from spare_g169_low_4
+   connect    spare_g169_inv_3 Y to eco_trial_inverted
+   connect    spare_g169_inv_1 A to eco_trial_inverted from spare_g169_low_4
+   connect    spare_g169_inv_1 Y to eco_trial_restored
+   disconnect u_feature_out.record_s12\[35\]$_DFF_P_ D from facet_s11\[1\]
+   connect    u_feature_out.record_s12\[35\]$_DFF_P_ D to eco_trial_restored
+   nets rerouted: 4
+   cells unchanged: 164367
+   other nets whose wiring the router changed: 0
+   routing markers: 0
+
+``signoff run signoff/scanrx_eco.toml -D eco=trial -j 4``
+(build/signoff/eco-trial-1.2) ended as follows::
+
+   SIGNOFF FAIL scanrx_eco-trial (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every check but ``record`` passed, grid, ir and antenna among them, and
+the frozen check gave cells_added=0, cells_removed=0, cells_resized=0,
+cells_moved=0 and nets_rerouted=4 against the release's final database.
+``record`` fails because ``runs/signoff.csv`` has no rows for
+``scanrx_eco-trial``: the trial is not handed over, so no ``--record`` run
+wrote them. Setup slack (+0.113 ns), hold slack (+0.059 ns) and the
+register skew (0.315 ns) equal the release's. The trial path itself was
+not timed before and after on this database.

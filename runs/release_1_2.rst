@@ -213,3 +213,51 @@ corner, so an estimate), gave the figures below.
 Decaps within 50 um of a clock buffer's centre hold 1,793 pF (62.7% of
 the decap capacitance), and every one of the 543 clock buffers has some,
 2.51 pF at least (clkbuf_tap_1414).
+
+6. Release commit
+=================
+
+The release commit holds the views, ``runs/signoff.csv``, the layout
+picture, this record and the run table of the build, and is commit
+dcc8d76. It differs from cd92a93 in no file that a flow stage reads, so a
+clean build of it is this build. The build's checkout was moved to
+dcc8d76, and ``signoff run signoff/scanrx.toml --release -j 8`` on the same
+build (build/signoff/release-1.2) ended as follows::
+
+   SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults
+
+``rebuilt`` passed with all 8 views equal to the committed ones and
+``record`` with all 19 recorded figures. The own checks were not run again
+on that commit, since they read only the build, which did not change; they
+had passed in the build's ``make signoff``. The mission results
+(``runs/mission_results.rst``) were written from the release run, the
+integration sheet's ten generated tables by ``scripts/datasheet.py`` from
+the build's views and its first sign-off run.
+
+The layout picture (``runs/layout.png``, ``make layout_image``) shows the
+base layers: the decap fill in grey and each spare group marked.
+
+7. Open
+=======
+
+Clock tree attempt 6 routes the upper clock nets with the clock_upper rule,
+but the ECO rounds take the rule off, since the detailed router of a round
+left 14 of them open without a report (section 3). The nets that the round
+rerouted in the final database therefore need not keep the rule's width
+and spacing; how many did was not counted. The skew target was met with
+the rule off in the ECO.
+
+The spare groups' supply pins are joined in the ECO stage. The stages
+before it hold the spare gates and ties without supply connections, which
+no check before sign-off reads; the root, a global_connect in
+``flow/scripts/spares.tcl`` before dont_touch is set, would rerun every
+stage from global placement and was left for the next release. The
+comment in ``flow/config.mk`` that derives the spare mix calls the sample
+change the "1.2.1 clamp change", and was left as it is for the same
+reason.
+
+The sign-off's clock checks count the spare flops that end chains 0, 1 and
+7 as port registers (136 against the 122 of
+``scripts/check_port_registers.tcl``). Equivalence proves the 5,253
+registers of the synthesized netlist and leaves the 416 spare flops out.
+Survivor 7 of the mutants is still alive (``doc/testbench.rst``).

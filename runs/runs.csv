@@ -31,3 +31,4 @@ trial-1.2-T2,c350703,detailed route,-0.354,-4.806,0.023,0,0,1786735,"release 1.2
 rel12-eco-a,1eeae27,timing ECO (stopped),0.151,0,0.058,0,0,,"release 1.2 build, first ECO run: placement +0.080 ns, global route -0.172 ns, route stage 2586 s, routed extraction -0.565 ns; round 1 to +0.151 ns; round 2 sized the tree for 3 ps and its detailed route stopped with DRT-0206 on the untouched upper clock net clknet_h2_1437"
 rel12-eco-b,ac3b20b,sign-off (failed),0.151,0,0.058,0,,,"release 1.2 build, second ECO run (tree sized in round 1 only): round 1 as before, round 2 clean; sign-off failed parasitics (14 clock_upper nets left open by round 1's detailed route, with no violation reported) and grid (12896 supply pins of dont_touch spare cells on no net, ODB-0383); figures read on the open nets"
 release-1.2,cd92a93,sign-off,0.113,0,0.059,0,0,1825258,"release 1.2 build, third ECO run (rule taken off before the rounds, spare supply pins joined): round 1 -0.565 to +0.113 ns extracted, round 2 clean; sign-off failed only rebuilt and record against release 1.1; mean 1.977 ns, skew 0.315 ns, clock power 10.17 mW of 38.16 mW; 96 hold delay cells; 208 spare groups; 85297 decaps, 2858 pF (estimate)"
+eco-trial-1.2,cd92a93,metal ECO and sign-off (release 1.2 database),0.113,0,0.059,,0,,"trial change list through spare_g169's inverter pair (79 um from the load) on the release 1.2 final database; 4 nets rerouted, no cell changed; ECO sign-off 30 passed, only record failed (no rows for the trial, which is not handed over)"

@@ -9,92 +9,59 @@ width and the fluorescence ratio, and sends one 64-bit feature pixel per
 pixel position to the ejector classifier. It is hardened as one flat block on
 IHP SG13G2 with seven SRAM macros.
 
-![Routed block, release 1.1](runs/layout.png)
+![Release 1.2 base layers: decap fill grey, spare groups marked](runs/layout.png)
 
 ## Targets and results
 
 Every figure names the run that gave it. Timing figures before routing rest
-on estimated parasitics. The routed figures come from the release 1.1
-build, one `make signoff` of commit `d3bb6e3` from a clean checkout, and its
-sign-off run (`runs/release_1_1.rst`).
+on estimated parasitics. The routed figures come from the release 1.2
+build, one build folder started empty from a clean checkout of `1eeae27`
+whose checkout moved to `cd92a93` as the ECO stage was mended, and its
+sign-off run (`runs/release_1_2.rst`).
 
 | Target | Requirement | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, placed | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty; WNS within 5% at placement | WNS +0.065 ns (ideal clocks, estimated wires) | release 1.1 build, placement | closed |
-| Core clock, routed | setup slack not negative at the slow corner | +0.218 ns at the slow corner (extracted), every endpoint met | release 1.1 sign-off | closed |
-| Hold | not negative at the fast corner, 50 ps uncertainty | +0.054 ns fast, +0.115 ns typical, +0.209 ns slow, in both modes | release 1.1 sign-off | closed |
-| Clock slew | 150 ps at every clock pin, typical corner | 123.4 ps at worst | release 1.1 sign-off, clocks | closed |
-| Slew, capacitance, fanout | kit limits, slow corner | no pin over its slew, capacitance or fanout limit, SRAM outputs within 64 fF | release 1.1 sign-off, electrical | closed |
-| Throughput | 1 feature pixel per 2 valid cycles | 2.000 valid cycles per pixel | bench run workload, release 1.1 sign-off | closed |
-| Latency | at most 24 cycles | 17 cycles | bench run workload, release 1.1 sign-off | closed |
-| Enable and broadcast paths | positive slack, both corners | setup at the slow corner 0.894 ns (valid), 1.854 ns (SRAM enables), 3.598 ns (broadcast); hold at the fast corner 0.443, 0.291, 0.317 ns | release 1.1 build, scripts/report_enable_broadcast.tcl | closed |
-| Logic cells | about 31,000 (TAPS 6 to 10); the size check allows at most 46,500 (1.5 times the planned 31,000), buffers and ties aside | 35,767 at TAPS = 6 (45,327 synthesized cells with ABC buffers and ties) | size check run size-r12 on commit `1eeae27`, the RTL with the three mends | met |
-| Outline | 1.5:1, 53% starting utilization; die at most 3,060,233 um2 | core 2118.72 x 1413.72 um, die 3,060,232 um2, 57.9% utilization after routing | release 1.1 sign-off, goals | frozen |
-| Power | workload estimate | 33.2 mW at the typical corner (clock 6.8 mW, SRAM 12.9 mW), estimate without glitch power | release 1.1 sign-off, power | reported |
-| Static IR drop | within 3% per rail | 0.13% (1.60 mV), static, fed over the TopMetal1 pins | release 1.1 sign-off, ir | closed |
-| DRC, LVS | no marker; every pin on its net | DRC 0 markers with the kit's deck (extra and density rules left out); LVS passes | release 1.1 sign-off | closed |
-| Testbench | self-checking, bit-exact against the model | every bench run passes | release 1.1 sign-off, bench | closed |
-| Coverage | 90% lines and branches | 98.6% lines, 96.9% branches | release 1.1 sign-off, coverage; CI | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 93.3% of all, 95% in control (28 of 30, 19 of 20) | release 1.1 sign-off, mutants | closed |
-| Scan shift | every chain shifts walking zero and 0011 | 9 chains of 89 to 646 flops | release 1.1 final netlist, scripts/scan_shift_sim.sh | closed |
-| Hand-off views | LEF, Liberty, SDC, pin order equal to the rebuilt ones; view checks pass | 8 of 8 rebuilt views equal to the committed ones; LEF, Liberty and view-timing checks pass (views within 100 ps of flat timing with the hand-off driver, 2 ps ideal) | release 1.1 commit `6b2a644` on its build, rebuilt; own checks | closed |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults (also with `--release`) | release 1.1 commit `6b2a644` on its build | closed |
+| Core clock, placed | 115 MHz (8.695 ns), slow corner, 5% OCV, 3% uncertainty; WNS within 5% at placement | WNS +0.080 ns (ideal clocks, estimated wires) | release 1.2 build, placement | closed |
+| Core clock, routed | setup slack not negative at the slow corner | +0.113 ns at the slow corner (extracted), every endpoint met | release 1.2 sign-off | closed |
+| Hold | not negative at the fast corner, 50 ps uncertainty | +0.059 ns fast, +0.108 ns typical, +0.179 ns slow, in both modes | release 1.2 sign-off | closed |
+| Clock slew | 150 ps at every clock pin, typical corner | 128.9 ps at worst | release 1.2 sign-off, clocks | closed |
+| Slew, capacitance, fanout | kit limits, slow corner | no pin over its slew, capacitance or fanout limit, SRAM outputs within 64 fF | release 1.2 sign-off, electrical | closed |
+| Throughput | 1 feature pixel per 2 valid cycles | 2.000 valid cycles per pixel | bench run workload, release 1.2 sign-off | closed |
+| Latency | at most 24 cycles | 17 cycles | bench run workload, release 1.2 sign-off | closed |
+| Enable and broadcast paths | positive slack, both corners | setup at the slow corner 1.019 ns (valid), 1.593 ns (SRAM enables), 3.517 ns (broadcast); hold at the fast corner 0.454, 0.279, 0.354 ns | release 1.2 build, scripts/report_enable_broadcast.tcl | closed |
+| Logic cells | about 31,000 (TAPS 6 to 10); the size check allows at most 46,500 (1.5 times the planned 31,000), buffers and ties aside | 35,767 at TAPS = 6 (45,327 synthesized cells with ABC buffers and ties) | release 1.2 sign-off, size (run size-r12 on `1eeae27` gave the same) | met |
+| Outline | 1.5:1, 53% starting utilization; die at most 3,060,233 um2 | core 2118.72 x 1413.72 um, die 3,060,232 um2, 60.9% utilization after routing | release 1.2 sign-off, goals; scripts/check_port_registers.tcl | frozen |
+| Power | workload estimate | 38.2 mW at the typical corner (clock 10.2 mW, SRAM 12.2 mW), estimate without glitch power | release 1.2 sign-off, power | reported |
+| Static IR drop | within 3% per rail | 0.10% (1.21 mV), static, fed over the TopMetal1 pins | release 1.2 sign-off, ir | closed |
+| DRC, LVS | no marker; every pin on its net | DRC 0 markers with the kit's deck (extra and density rules left out); LVS passes | release 1.2 sign-off | closed |
+| Testbench | self-checking, bit-exact against the model | every bench run passes, runs period_race and table_reset included | release 1.2 sign-off, bench | closed |
+| Coverage | 90% lines and branches | 98.6% lines, 97.3% branches | release 1.2 sign-off, coverage; CI | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 96.7% of all, 95% in control (29 of 30, 19 of 20) | release 1.2 sign-off, mutants | closed |
+| Scan shift | every chain shifts walking zero and 0011 | 9 chains of 89 to 698 flops | release 1.2 final netlist, scripts/scan_shift_sim.sh | closed |
+| Hand-off views | LEF, Liberty, SDC, pin order equal to the rebuilt ones; view checks pass | LEF, Liberty and view-timing checks pass (views within 100 ps of flat timing with the hand-off driver, 2 ps ideal); 8 of 8 rebuilt views equal to the committed ones | release 1.2 commit `dcc8d76` on its build, `--release`; own checks | closed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults (with `--release`) | release 1.2 commit `dcc8d76` on its build | closed |
 
 The RTL was frozen at commit `b1fd885`, and the outline with it: core
 2118.72 x 1413.72 um, die 2141.76 x 1428.84 um. Three later RTL changes in
 facet timing carry their reasons from the timing reports in their commits
-(`43867f5`, `d685850`, `d3bb6e3`), and `1eeae27` mends two faults of the
-module on purpose. The run record "Facet timing against the mended frozen
-RTL" compares the current module with the frozen one, to which the two
-mends are applied (`scripts/facet_timing_mends.patch`), in lockstep
-simulation and by an induction proof. The proof holds for every output in
-every cycle after a single reset, and for every output but `phase_s2` under
-any sequence of resets, since a later reset clears `phase_s2` only in the
-current version.
+(`43867f5`, `d685850`, `d3bb6e3`). Commit `1eeae27` mends three faults,
+each with its failing case in its commit and a test that fails on the RTL
+before it (`runs/rtl_mends_tests.rst`): INCREMENT[f] kept a replaced period
+when P[f] changed as the divider took facet f, a PERIOD write above the
+range landed at its bottom, and a core reset during a pixel's table read
+could raise the facet table's write pin. The run record "Facet timing
+against the mended frozen RTL" compares the current module with the frozen
+one, to which the two facet timing mends are applied
+(`scripts/facet_timing_mends.patch`), in lockstep simulation and by an
+induction proof. The proof holds for every output in every cycle after a
+single reset, and for every output but `phase_s2` under any sequence of
+resets, since a later reset clears `phase_s2` only in the current version.
 
-## Release 1.1 against release 1.0.1
+## Release 1.2 against release 1.1
 
-Release 1.1 rebuilds the clk_core tree as a designed structure: the clock
-port moved along the south edge to the gap between the macro columns, a
-trunk and a balanced H-tree of sg13g2_buf_16 to taps near the register
-groups, clock gates placed beside their flops with drivers of their own,
-and leaf clusters within the kit's fanout limit of 8
-(`runs/clock_tree_1_1.rst`). The scan chains are re-stitched by clock leaf
-after the tree. The figures asked of this release stand below beside
-release 1.0.1's. Those of release 1.1 come from the release 1.1
-build and its sign-off run, and the tree counts from
-`scripts/report_clock_tree.tcl` on the same database; those of 1.0.1 from
-its clean build of `052981b` (`runs/release_1_0_1.rst`,
-`runs/clock_tree_1_0_1.rst`).
-
-| Figure | Release 1.0.1 | Release 1.1 | Target | Status |
-|---|---|---|---|---|
-| clk_core mean register insertion, slow corner | 3.392 ns | 2.438 ns | at most 2.5 ns, aim 2.0 ns | met, aim missed |
-| clk_core register skew, slow corner, flops only | 0.833 ns | 0.404 ns | at most 0.35 ns | missed |
-| clock network power at the workload, typical corner | 28.38 mW | 6.81 mW | at most 21.3 mW | met |
-| setup slack at the slow corner | +0.025 ns | +0.218 ns | at least +0.100 ns | met |
-| clock buffers added after the tree stage for useful skew | 139 buf_16 | none | none | met |
-| clock network cells | 2,444 buf_16, 105 clock gates and 294 dummy loads | 241 buf_16, 140 buf_8, 686 buf_4, 76 buf_2, 21 buf_1, 120 clock gates, no delay or dummy-load cell | report by size | reported |
-| hold delay cells | 1,280 | 99 (90 from the tree stage, 9 from the ECO) | report | reported |
-| shift hops within one clock leaf | not counted | 4,224 (1,661 before the re-stitch) | chains by clock leaf | reported |
-| clock-pin slew at the typical corner | 148.1 ps | 123.4 ps | at most 150 ps | met |
-| hold at the fast, typical and slow corners | +0.051, +0.099, +0.110 ns | +0.054, +0.115, +0.209 ns | not negative | met |
-
-The register skew target is missed. Five attempts are recorded in
-`runs/clock_tree_1_1.rst`. The fourth reached 0.344 ns of skew, but missed
-setup by 0.115 ns and is not released. In the release build the skew after
-detailed routing was 0.464 ns with the late derate, and the ECO's sizing
-of the tree levels on the extraction took it to 0.424 ns (0.404 ns without
-the derate). The spread comes from above the taps, where the trunk and the
-upper H-tree nets are routed around congestion at lengths that differ from
-build to build. Routing those nets first, or on Metal5 over the macros,
-would hold them to their planned length, and was not tried.
-
-## Release 1.2, in progress
-
-Release 1.2 keeps the function, the outline, the macro places and the port
-budgets of release 1.1, and prepares the block for late fixes in metal
-alone. Its flow, committed here, adds the following.
+Release 1.2 carries the three RTL mends and prepares the block for late
+fixes in metal alone. It keeps the outline, the macro places and the port
+budgets of release 1.1, and adds the following.
 
 - Spare cell groups, placed FIRM before global placement on a square
   lattice of 130 um with at least two groups within 130 um of every row
@@ -107,56 +74,84 @@ alone. Its flow, committed here, adds the following.
   route, with plain fill only after a last route.
 - Clock tree attempt 6: the port, trunk and H-tree nets at 0.40 um width
   and 0.42 um spacing, with clock nets kept to Metal4 and Metal5 in global
-  routing.
-- ECO rounds that time the nets they add or change on placement estimates
-  instead of ideal wires, stop once nothing is left to repair, and keep a
-  table of each round's input, estimated output, cells, nets and time
+  routing. The rule comes off before the ECO rounds, whose detailed route
+  left 14 such nets open in the build's second ECO run.
+- ECO rounds that time the nets they add or change on placement estimates,
+  size the tree for skew in the first round only, stop once nothing is
+  left to repair, and keep a table of each round
   (`build/scanrx/reports/11_eco_rounds.txt`).
 - The metal-only ECO stage (`flow/metal_eco.mk`, `flow/scripts/metal_eco.tcl`,
   `signoff/scanrx_eco.toml`) and the spare fit report
   (`scripts/spare_fit.tcl`).
 
-Release 1.2 has not been built from a clean checkout yet, so the hand-off
-stays release 1.1 and the table below holds trial figures only
-(`runs/release_1_2_trial.rst`). T1 is the first trial build (142 groups on
-a 100 um checkerboard), T2 the build of the committed plan.
+The figures asked of this release stand below beside release 1.1's. Those
+of release 1.2 come from its build and sign-off run, the tree figures from
+`scripts/report_clock_tree.tcl` on the final database with the sign-off
+parasitics, the spare and decap figures from `scripts/spare_fit.tcl` and
+`scripts/report_decap.tcl` on the final database
+(`runs/release_1_2.rst`).
 
-| Figure | Release 1.1 | Release 1.2 trial | Target | Status |
+| Figure | Release 1.1 | Release 1.2 | Target | Status |
 |---|---|---|---|---|
-| spare groups | none | T2 placement (spare fit report): 208 groups, every logic cell within 127.4 um of one, at least 44 gates and 4 flops within 150 um of every logic cell; 1.2.1 change fits at 5.0 to 16.0 times its need | all within 150 um; 40 gates and 4 flops anywhere; fit at least 1.5 | met at placement, open at sign-off |
-| decoupling | plain fill | T1 routed layout: 88,706 decaps, 1,074,687 um2 (35.9% of the core), 2,979 pF at the typical corner (estimate, ngspice), 1,606 pF of it within 50 um of a clock buf_16 or buf_8; DRC of the sign-off command passed with no marker | the kit's decaps wherever they fit and pass DRC; count, area, capacitance reported | met on T1 before the ECO; open on a release build |
-| clk_core register skew, slow corner | 0.404 ns | with the late derate on the routed extraction: T1 0.337 ns, T2 0.363 ns; after the ECO's tree sizing 0.300 and 0.308 ns | at most 0.35 ns, without the derate | open, not yet signed off |
-| setup at the slow corner | +0.218 ns | routed extraction before the ECO: T1 -0.465 ns, T2 -0.354 ns (T2 global route -0.665 ns) | at least +0.100 ns | open |
-| ECO rounds | round 2 input -1.528 ns against round 1's -0.795 ns | T1 round 1: input -0.465 ns, +0.198 ns on its own estimates after repair, then its detailed route stopped on an SRAM pin without access point (DRT-1231, database read back from DEF); T2 round 1: input -0.354 ns, +0.214 ns on its estimates, routed without markers; no round's output extracted yet | no round's input worse than the round before; rounds and time reported | open |
-| mutants | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 in the function group run of commit d233330: survivor 30 caught by the new case `unlocked`; survivor 7 still alive (`doc/testbench.rst`) | each survivor caught or proved | survivor 7 open |
+| clk_core mean register insertion, slow corner | 2.438 ns | 1.977 ns | at most 2.5 ns, aim 2.0 ns | met, aim met |
+| clk_core register skew, slow corner, flops only | 0.404 ns | 0.315 ns (0.330 ns with the late derate) | at most 0.35 ns | met |
+| clock network power at the workload, typical corner | 6.81 mW | 10.17 mW | at most 21.3 mW | met |
+| setup slack at the slow corner | +0.218 ns | +0.113 ns | at least +0.100 ns | met |
+| hold at the fast, typical and slow corners | +0.054, +0.115, +0.209 ns | +0.059, +0.108, +0.179 ns | not negative | met |
+| clock-pin slew at the typical corner | 123.4 ps | 128.9 ps | at most 150 ps | met |
+| hold delay cells | 99 | 96, all from the tree stage | report | reported |
+| spare groups | none | 208 groups, 5,408 cells; every logic cell within 128.3 um of a complete group; at least 44 gates and 4 flops within 150 um of every logic cell; a sample change (the period clamp) fits at 5.1 to 16.0 times its need | all within 150 um; 40 gates and 4 flops anywhere; fit at least 1.5 | met |
+| decoupling | plain fill | 85,297 decaps, 1,031,412 um2 (34.4% of the core), 2,858 pF at the typical corner (estimate, ngspice), 1,793 pF of it within 50 um of a clock buffer; DRC passes | the kit's decaps wherever they fit and pass DRC | met |
+| ECO rounds | 6 rounds, round 2 input -1.528 ns against round 1's -0.795 ns | 1 round and a clean check: input -0.565 ns, +0.227 ns on its estimates, +0.113 ns once extracted; 52 cells, 133 nets, 781 s | no round's input worse than the round before; rounds and time reported | met |
+| total power at the workload, typical corner | 33.18 mW | 38.16 mW | report | reported |
+| mutants | 28 of 30, 19 of 20 | 29 of 30, 19 of 20; survivor 7 still alive (`doc/testbench.rst`) | each survivor caught or proved | survivor 7 open |
 
-Facet timing was compared with its frozen version (`b1fd885`) in lockstep
-simulation and by an induction proof (`runs/facet_timing_equivalence.rst`),
-and the records of earlier runs now name build-tree places instead of
-folders of the build machine.
+Setup slack fell from +0.218 to +0.113 ns and stays above the target. The
+worst path runs from u_apb_bridge.threshold[1] to
+u_halo_width.width_s12[2]. The clock network power rose by 3.4 mW, with
+5,580 flops on clk_core against 5,164 (the 416 spare flops among them,
+which sit below no clock gate), 133 clock gates against 120 and 359
+sg13g2_buf_16 against 241. How the rise splits between them was not
+measured.
 
 ## Releases
 
-Release 1.1 is the hand-off: commit `6b2a644` holds its views, records
-and datasheet, cut from one clean `make signoff` of commit `d3bb6e3`
-(`runs/release_1_1.rst`), whose own sign-off run failed only on `rebuilt`
-and `record` against release 1.0.1's views and record that were then still
-committed. The two commits differ in no file that a flow stage reads. With
-the build's checkout moved to `6b2a644`, `make signoff` kept every stage
-and gave SIGNOFF PASS scanrx: 31 passed, not applicable frozen, levels,
-faults, with `rebuilt` and `record` passing and every own check passing;
-`signoff run signoff/scanrx.toml --release` on the same build gave SIGNOFF
-PASS scanrx: 31 passed as well. To rebuild the release, check out
-`6b2a644`, link `build/` to an empty folder and run `make signoff`. Later
-commits change only records and documents.
+Release 1.2 is the hand-off: commit `dcc8d76` holds its views, records
+and layout picture on top of `cd92a93`, whose flow built it
+(`runs/release_1_2.rst`). The two commits differ in no file that a flow
+stage reads. The build's own sign-off run failed only `rebuilt` and
+`record` against release 1.1's views and record, which `dcc8d76`
+replaces. With the build's checkout moved to `dcc8d76`, `signoff run
+signoff/scanrx.toml --release` gave SIGNOFF PASS scanrx: 31 passed, not
+applicable frozen, levels, faults, with `rebuilt` passing on all 8 views
+and `record` on all 19 figures; every own check had passed on the same
+database. To rebuild the release, check out `dcc8d76`, link `build/` to an
+empty folder and run `make signoff`. Later commits change only records and
+documents.
+The trial builds that led to it are recorded in
+`runs/release_1_2_trial.rst`.
 
-Release 1.0.1 (commit `e4c3a99`) is the previous hand-off. It is rebuilt the
-same way: check out `e4c3a99`, link `build/` to an empty folder and run
-`make signoff`, which gave SIGNOFF PASS scanrx: 31 passed from a clean
-build of `052981b` (`runs/release_1_0_1.rst`). Release 1.0 (commit
-`d772157`) handed over the views of the route-6 database
-(`runs/route_6.rst`), which its committed flow does not rebuild; release
-1.0.1 corrected this.
+Release 1.1 (commit `6b2a644`) is the previous hand-off, and
+`runs/release_1_1.rst` compares it with release 1.0.1. Release 1.0.1
+(commit `e4c3a99`) came before it. Each is rebuilt the same way: check out
+its commit, link `build/` to an empty folder and run `make signoff`, which
+gave SIGNOFF PASS scanrx: 31 passed for both (`runs/release_1_1.rst`,
+`runs/release_1_0_1.rst`). Release 1.0 (commit `d772157`) handed over the
+views of the route-6 database (`runs/route_6.rst`), which its committed
+flow does not rebuild; release 1.0.1 corrected this.
+
+The three RTL mends were laid out in a new run, so no metal change was
+needed for them. The period clamp had been planned as a metal-only ECO on
+the spares; no patch for it was written, and `scripts/spare_fit.tcl` keeps
+its logic as the sample change that sizes the spares. The metal-only ECO
+trial (`eco/trial/changes.txt`, one load through a spare inverter pair)
+runs on the release 1.2 database at `dcc8d76` with
+`make metal_eco_signoff ECO=trial`, outside the build and CI
+(`runs/metal_eco_trial.rst`). On the release 1.2 database it rerouted 4
+nets and changed no cell (frozen: cells_added, cells_removed,
+cells_resized and cells_moved all 0), and its sign-off run ended SIGNOFF
+FAIL with 30 checks passed and only `record` failed, since the trial is
+not handed over and has no rows in `runs/signoff.csv`.
 
 The project's own checks run after the sign-off command in `make signoff`:
 a scan shift simulation through every chain, a four-state simulation in
