@@ -150,7 +150,14 @@ with ``--record`` beside it (build/signoff/record-1.2) wrote
    cell area                                  739,508 um2       831,460 um2
    wire length                                2,416,070 um      2,608,237 um
    utilization                                57.9%             60.9%
+   logic cells (size check, at most 46,500)   35,950            35,767
+   synthesized cells                          45,460            45,327
    =========================================  ================  ================
+
+The size check now allows 1.5 times the 31,000 cells that the locked
+limits plan, buffers and ties aside. Release 1.1's netlist was checked
+against twice that plan; its 35,950 logic cells are within the present bar
+as well.
 
 The worst setup path runs from u_apb_bridge.threshold[1] to
 u_halo_width.width_s12[2]. The power figures are estimates at the typical
