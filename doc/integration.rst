@@ -665,6 +665,13 @@ budgets of release 1.1. The changes that the chip sees are listed below.
                    read, where such a reset could write a table word in release 1.1
    ==============  =========================================================================
 
+One case is left to timing that no check covers: an APB table write that
+waits for a free cycle while a pixel reads the table. A core reset then
+lowers the pixel read and the waiting request through separate reset
+flops, and if the pixel's flop clears first, the macro can see the waiting
+write for an instant, to its own word and with its own data, or to a
+mixed address if the clock edge falls inside the address change.
+
 The last three rows are RTL changes of commit ``1eeae27``, specified in
 "Talkeetna-ScanRx interface", section 3, and "Talkeetna-ScanRx block
 specification", sections 2.2 and 5.2. The bench runs apb, period_race and

@@ -268,3 +268,12 @@ The sign-off's clock checks count the spare flops that end chains 0, 1 and
 ``scripts/check_port_registers.tcl``). Equivalence proves the 5,253
 registers of the synthesized netlist and leaves the 416 spare flops out.
 Survivor 7 of the mutants is still alive (``doc/testbench.rst``).
+
+The facet table's write pin now follows a started APB table write, so a
+core reset lowers it, but one case rests on the reset tree's skew, which
+no check times: an APB table write that waits while a pixel reads the
+table. If the reset clears the pixel's read flop (pix_valid[6]) before the
+bridge's request flop (tbl_req), the table access term can rise for that
+skew, with the requested word and data, or a mixed address if the macro's
+clock edge falls inside the change. Driving the macro pins from flops with
+reset would close it, at the cost of a pipeline change.
