@@ -64,7 +64,7 @@ extra_rules = false
 [[extra_bench]]
 top      = "scanrx_tb"
 files    = ["tb/scanrx_tb.sv", "tb/table_pin_check.sv", "tb/divider_race_monitor.sv",
-            "tb/design_checks_bind.sv"]
+            "tb/table_access_check.sv", "tb/design_checks_bind.sv"]
 plusargs = [
     "+test=workload",
     "+test=lines",

@@ -19,3 +19,15 @@ bind facet_timing divider_race_monitor u_divider_race_monitor (
     .changed_facet  (changed_facet),
     .taken_facet    (queue_entry[queue_head])
 );
+
+bind correction table_access_check u_table_access_check (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .tbl_req      (tbl_req),
+    .tbl_write    (tbl_write),
+    .tbl_high     (tbl_high),
+    .pix_s6       (pix_s6),
+    .table_enable (u_table.enable),
+    .table_write  (u_table.write),
+    .staged_load  (u_gate_staged.enable)
+);
