@@ -57,10 +57,12 @@ extra_rules = false
 # ---------------------------------------------------------------------------
 
 # The design's bench sees the ports only. This second bench is the same
-# testbench with two checks bound inside the design, so that coverage and
-# mutants run them too. One fails wherever the facet table's write pin is 1
-# while its enable is 0, the other fails run period_race unless a PERIOD
-# write meets the divider start of its facet.
+# testbench with three checks bound inside the design, so that coverage runs
+# them too. The mutant check builds it on a flattened netlist, where the
+# binds place nothing. One check fails wherever the facet table's write pin
+# is 1 while its enable is 0, one fails run period_race unless a PERIOD write
+# meets the divider start of its facet, and one fails an APB table request
+# that is served more or less than once.
 [[extra_bench]]
 top      = "scanrx_tb"
 files    = ["tb/scanrx_tb.sv", "tb/table_pin_check.sv", "tb/divider_race_monitor.sv",
