@@ -57,16 +57,17 @@ extra_rules = false
 # ---------------------------------------------------------------------------
 
 # The design's bench sees the ports only. This second bench is the same
-# testbench with three checks bound inside the design, so that coverage runs
-# them too. The mutant check builds it on a flattened netlist, where the
-# binds place nothing. One check fails wherever the facet table's write pin
-# is 1 while its enable is 0, one fails run period_race unless a PERIOD write
-# meets the divider start of its facet, and one fails an APB table request
-# that is served more or less than once.
+# testbench with checks bound inside the design, so that coverage runs them
+# too. The mutant check builds it on a flattened netlist, where only the
+# table use check, bound to the ports, the table macro and the kit clock
+# gates, is placed. The others fail wherever the facet table's write pin is
+# 1 while its enable is 0, in run period_race unless a PERIOD write meets
+# the divider start of its facet, and at an APB table request that is not
+# served exactly once.
 [[extra_bench]]
 top      = "scanrx_tb"
 files    = ["tb/scanrx_tb.sv", "tb/table_pin_check.sv", "tb/divider_race_monitor.sv",
-            "tb/table_access_check.sv", "tb/design_checks_bind.sv"]
+            "tb/table_access_check.sv", "tb/table_use_check.sv", "tb/design_checks_bind.sv"]
 plusargs = [
     "+test=workload",
     "+test=lines",

@@ -31,3 +31,22 @@ bind correction table_access_check u_table_access_check (
     .table_write  (u_table.write),
     .staged_load  (u_gate_staged.enable)
 );
+
+bind scanrx table_use_requests u_table_use_requests (
+    .clk_apb    (clk_apb),
+    .apb_psel   (apb_psel),
+    .apb_pwrite (apb_pwrite),
+    .apb_paddr  (apb_paddr)
+);
+
+bind RM_IHPSG13_1P_256x64_c2_bm_bist table_use_macro u_table_use_macro (
+    .A_CLK (A_CLK),
+    .A_MEN (A_MEN),
+    .A_WEN (A_WEN)
+);
+
+bind sg13g2_slgcp_1 table_use_gate u_table_use_gate (
+    .CLK  (CLK),
+    .GATE (GATE),
+    .SCE  (SCE)
+);
