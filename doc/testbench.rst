@@ -18,7 +18,7 @@ plusargs. Every run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the
 number of failed checks. Each failed check prints one ``BENCH FAIL`` line
 with the time, the case, the pixel or access, and the expected and seen
 values, and a run stops after ten of them (``+max_fail=N`` changes this).
-A second bench adds three checks inside the design (section 6).
+A second bench adds four checks inside the design (section 6).
 
 The clocks are generated in whole picoseconds. clk_core takes its period
 from ``+period_ns`` (8.695 ns by default) and clk_apb runs at 20 ns with an
@@ -327,15 +327,16 @@ agrees with it.
 ===========================
 
 The bench check of the sign-off command does not let the testbench reach
-inside the design, so the three checks that need internal signals run in a
+inside the design, so the four checks that need internal signals run in a
 second bench (``[[extra_bench]]`` in ``signoff/scanrx.toml``). It is
 ``scanrx_tb`` with the checks bound into the design, on the same ten runs.
 The coverage check runs it beside the design's own bench, and the bench
 check does not. The mutant check also builds it, but on its flattened
 netlist of the mutated design, in which ``correction`` and ``facet_timing``
-are no longer modules. The binds then place no check, and the second bench
-there catches only what the design's own bench catches. The checks are
-given in the following table.
+are no longer modules and internal nets have no names. Only the table use
+check is placed there, because it is bound to what the netlist keeps: the
+block ports, the facet table macro and the kit clock gate cells. The
+checks are given in the following table.
 
 .. table:: Checks of the second bench
 
@@ -352,6 +353,10 @@ given in the following table.
                                                      with no request, at a request that ends unserved
                                                      or is served the wrong way, and in any run but
                                                      period_race that makes no table request
+   ``table_use_check``       ``scanrx``, the facet   at a macro write or staging load that no open
+                             table macro and every   TABLE_HI or TABLE_LO write at the APB ports
+                             ``sg13g2_slgcp_1``      accounts for, and in any run but period_race
+                                                     without both kinds of table write
    ========================  ======================  ==================================================
 
 The pin check is placed at the facet table's wrapper only. The line banks
@@ -368,6 +373,14 @@ macro access is counted where ``enable`` is 1 with no pixel read at S7
 edge at which ``tbl_req`` is first seen until the edge at which it is seen
 at 0, and a core reset drops a request that it cuts. Run period_race makes
 no table request, so it is held to none.
+
+The table use check is the same rule in the form that the mutant check can
+run. An APB transfer that starts as a TABLE_HI or TABLE_LO write opens one
+use of its kind, and the next macro write or staging load closes it. A
+second use before the next such transfer fails. The clock gate part is
+placed in every gate cell and judges only the one whose instance path
+holds ``u_gate_staged``. Reads are not judged here, since a pixel's table
+read and an APB table read cannot be told apart at the macro pins.
 
 7. Figures
 ==========
@@ -421,18 +434,20 @@ The following points are not checked, or only in part:
   the next table write carries the half of the word read over APB instead
   of the pixel's word. The unmutated RTL gives the same response when the
   read reaches the core one or two cycles later, so no rule at the ports
-  tells them apart and the mutant survives. In a scratch copy of the
+  tells them apart and the mutant survives the design's own bench. In a
+  scratch copy of the
   testbench that printed every response, a sweep of the read's start over
   60 clk_core cycles around a line end moved the change from the pixel's
   word to the read word up to four cycles earlier with the mutant, and the
   responses, pixels and ``adc_facet`` of the eight runs were unchanged.
-  Inside the design the mutant is seen. The table access check of
-  section 6 failed it in nine of the ten runs (all but period_race) of a
-  scratch build of the second bench on RTL with line 90 of
-  ``correction.sv`` mutated, at the first table request of each run
-  ("served again while still held"). The same build on the unmutated RTL
-  passed all ten runs. The mutant check still reports the mutant as a
-  survivor, because its second bench carries no bound check (section 6).
+  Inside the design the mutant is seen, because every TABLE_LO write loads
+  the staging register twice. The table access check of section 6 failed
+  it in nine of the ten runs (all but period_race) of a scratch build of
+  the second bench on RTL with line 90 of ``correction.sv`` mutated, at the
+  first table request of each run ("served again while still held"), and
+  the same build on the unmutated RTL passed all ten runs. The table use
+  check failed it in the same nine runs of the mutant check's own netlist
+  build, and the mutant check now catches it (run s7b).
 - The enable of clock gate ``u_gate_s8`` in the correction stage stuck at 1
   left the ports unchanged in every run and in the sweep above, and it is
   taken to be a power saving only. This was not proved.
@@ -443,32 +458,34 @@ case unlocked was added. Its results, with those of the coverage check, are
 given in the following table for the commit before the case (``a94b1a6``),
 the commit that adds it (``00ea6f4``), ``c4637ea``, which adds runs
 period_race and table_reset and the second bench of section 6 on the
-mended RTL (run tests26-function), and ``473a152``, which adds the table
-access check (run s7). The mends changed the text of some expressions, so
-the draw of ``c4637ea`` is not the earlier one. ``473a152`` changes no RTL
-and has the draw of ``c4637ea``.
+mended RTL (run tests26-function). ``473a152`` adds the table access check
+(run s7) and ``40e283d`` the table use check (run s7b). The mends changed
+the text of some expressions, so the draw of ``c4637ea`` is not the earlier
+one. The last two commits change no RTL and keep the draw of ``c4637ea``.
 
 .. table:: Mutant and coverage results
 
-   =======================  ========  ==============  ==============  ==============  ==============
-   Figure                   Bar       ``a94b1a6``     ``00ea6f4``     ``c4637ea``     ``473a152``
-   =======================  ========  ==============  ==============  ==============  ==============
-   mutants caught, all      26 of 30  28 of 30        29 of 30        29 of 30        29 of 30
-   mutants caught, control  14 of 20  19 of 20        19 of 20        19 of 20        19 of 20
-   survivors                          7, 30, 107      7, 107          7, 108          7, 108
-   lines covered            90%       98.6%           98.6%           98.6%           98.6%
-   branches covered         90%       96.9%           97.3%           97.3%           97.3%
-   =======================  ========  ==============  ==============  ==============  ==============
+   =======================  ========  ============  ============  ============  ============  ============
+   Figure                   Bar       ``a94b1a6``   ``00ea6f4``   ``c4637ea``   ``473a152``   ``40e283d``
+   =======================  ========  ============  ============  ============  ============  ============
+   mutants caught, all      26 of 30  28 of 30      29 of 30      29 of 30      29 of 30      30 of 30
+   mutants caught, control  14 of 20  19 of 20      19 of 20      19 of 20      19 of 20      19 of 20
+   survivors                          7, 30, 107    7, 107        7, 108        7, 108        108
+   lines covered            90%       98.6%         98.6%         98.6%         98.6%         98.6%
+   branches covered         90%       96.9%         97.3%         97.3%         97.3%         97.3%
+   =======================  ========  ============  ============  ============  ============  ============
 
-Survivor 30, the timeout gate of facet timing stuck at 1, is now caught by
-run lines in case unlocked. Survivor 7 is the table-request hold and
-survivor 107 the enable of ``u_gate_s8``, both described above. In the draw
-of ``c4637ea`` that enable is mutant 108. The branch that case unlocked adds
-to the coverage is the saturation of the elapsed count. On ``c4637ea`` and
-``473a152`` the design's own bench alone gives the same figures as both
-benches. In run s7 the mutant check built the second bench with the table
-access check in its file list, and that check was not elaborated there, so
-survivor 7 stands.
+Survivor 30, the timeout gate of facet timing stuck at 1, is caught by run
+lines in case unlocked. Survivor 7 is the table-request hold and survivor
+107 the enable of ``u_gate_s8``, both described above. In the draw of
+``c4637ea`` that enable is mutant 108. The branch that case unlocked adds
+to the coverage is the saturation of the elapsed count. Up to ``473a152``
+the design's own bench alone gives the same figures as both benches. In
+run s7 the table access check was in the second bench's file list but was
+not elaborated in the mutant check's netlist build, so survivor 7 stood.
+In run s7b the table use check catches mutant 7 (run table_reset, the
+first that the mutant check reports), and the design's own bench alone
+still gives 29 of 30 and 19 of 20. Mutant 108 is the only survivor.
 
 Case unlocked lengthens run lines from 624 to 959 us of simulated time and
 from 1.1 to 1.6 s of wall time. With four jobs, the bench check took 29 s
@@ -479,5 +496,6 @@ on ``00ea6f4``. On ``c4637ea``, with three jobs, the bench check took 28 s
 (run tests26-new), and its ten runs took 9.2 s of processor time together,
 of which 0.40 s was run period_race and 0.36 s run table_reset. The whole
 function group took 319 s there, with 125 s for coverage and 318 s for
-mutants, which both build the second bench as well. On ``473a152`` (run
-s7, three jobs) the bench check took 86 s, coverage 92 s and mutants 223 s.
+mutants, which both build the second bench as well. With three jobs, the
+bench check took 86 s, coverage 92 s and mutants 223 s on ``473a152`` (run
+s7), and 122 s, 125 s and 288 s on ``40e283d`` (run s7b).
