@@ -435,11 +435,11 @@ The following points are not checked, or only in part:
   of the pixel's word. The unmutated RTL gives the same response when the
   read reaches the core one or two cycles later, so no rule at the ports
   tells them apart and the mutant survives the design's own bench. In a
-  scratch copy of the
-  testbench that printed every response, a sweep of the read's start over
-  60 clk_core cycles around a line end moved the change from the pixel's
-  word to the read word up to four cycles earlier with the mutant, and the
-  responses, pixels and ``adc_facet`` of the eight runs were unchanged.
+  scratch copy of the testbench that printed every response, a sweep of the
+  read's start over 60 clk_core cycles around a line end moved the change
+  from the pixel's word to the read word up to four cycles earlier with the
+  mutant, and the responses, pixels and ``adc_facet`` of the eight runs
+  were unchanged.
   Inside the design the mutant is seen, because every TABLE_LO write loads
   the staging register twice. The table access check of section 6 failed
   it in nine of the ten runs (all but period_race) of a scratch build of
