@@ -41,7 +41,9 @@ Each mend has a test in the testbench, as given in the following table.
 
 The bench check of the sign-off command allows no reference inside the
 design, so the two bound checks run in a second bench, which only the
-coverage and mutants checks run. Commit ``74ec416`` first corrects
+coverage and mutants checks run. The mutants check builds that bench on a
+flattened netlist, in which a bind into a module places nothing, so of the
+two only coverage runs the bound checks. Commit ``74ec416`` first corrects
 ``now_ps()``, which gave whole nanoseconds under Verilator 5.046, because
 run period_race places its write and its start of scan to the picosecond.
 
@@ -160,7 +162,7 @@ period_race caught five mutants (a queue entry, ``queued``,
   has no delays. Run table_reset passes on the old RTL, and only the pin
   check of the second bench fails there.
 - The bench check does not run the second bench, so CI sees the pin check
-  and the divider-start monitor only through coverage and mutants.
+  and the divider-start monitor only through coverage.
 - Run period_race places the divider start by the RTL's outcome of a write
   against the loop update, which the interface does not state. The monitor
   confirms the hit from inside.

@@ -104,7 +104,7 @@ parasitics, the spare and decap figures from `scripts/spare_fit.tcl` and
 | decoupling | plain fill | 85,297 decaps, 1,031,412 um2 (34.4% of the core), 2,858 pF at the typical corner (estimate, ngspice), 1,793 pF of it within 50 um of a clock buffer; DRC passes | the kit's decaps wherever they fit and pass DRC | met |
 | ECO rounds | 6 rounds, round 2 input -1.528 ns against round 1's -0.795 ns | 1 round and a clean check: input -0.565 ns, +0.227 ns on its estimates, +0.113 ns once extracted; 52 cells, 133 nets, 781 s | no round's input worse than the round before; rounds and time reported | met |
 | total power at the workload, typical corner | 33.18 mW | 38.16 mW | report | reported |
-| mutants | 28 of 30, 19 of 20 | 29 of 30, 19 of 20; survivor 7 still alive (`doc/testbench.rst`) | each survivor caught or proved | survivor 7 open |
+| mutants | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 in the release sign-off; 30 of 30, 19 of 20 in run s7b of `40e283d`, whose table use check in the second bench catches survivor 7; survivor 108, the enable of clock gate u_gate_s8, is taken to be a power saving and not proved (`doc/testbench.rst`) | each survivor caught or proved | survivor 108 open |
 
 Setup slack fell from +0.218 to +0.113 ns and stays above the target. The
 worst path runs from u_apb_bridge.threshold[1] to
