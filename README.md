@@ -126,8 +126,9 @@ signoff/scanrx.toml --release` gave SIGNOFF PASS scanrx: 31 passed, not
 applicable frozen, levels, faults, with `rebuilt` passing on all 8 views
 and `record` on all 19 figures; every own check had passed on the same
 database. To rebuild the release, check out `dcc8d76`, link `build/` to an
-empty folder and run `make signoff`. Later commits change only records and
-documents.
+empty folder and run `make signoff`. Later commits change no file that a
+flow stage reads: they add checks to the second bench (survivor 7) and
+change records and documents.
 The trial builds that led to it are recorded in
 `runs/release_1_2_trial.rst`.
 
