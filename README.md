@@ -114,6 +114,14 @@ which sit below no clock gate), 133 clock gates against 120 and 359
 sg13g2_buf_16 against 241. How the rise splits between them was not
 measured.
 
+Open after release 1.2 (`runs/release_1_2.rst`, section 7): the ECO rounds
+take the clock_upper rule off the upper clock nets, since a round's
+detailed route left 14 of them open without a report, so rerouted parts of
+those nets need not keep the rule; the spare cells' supply pins are joined
+in the ECO stage, not where the cells are made; an APB table write that
+waits during a pixel's table read leaves the table's write pin to the
+reset tree's skew at a core reset; and mutant survivor 108 is not proved.
+
 ## Releases
 
 Release 1.2 is the hand-off: commit `dcc8d76` holds its views, records
