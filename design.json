@@ -69,7 +69,8 @@
       "+test=reset_apb",
       "+test=reset_both +seed=1",
       "+test=period_race",
-      "+test=table_reset"
+      "+test=table_reset",
+      "+test=table_skew"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,6 +7,7 @@ module correction (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        pix_s5,
     input  logic        pix_s6,
     input  logic [9:0]  xraw_s6,
     input  logic [2:0]  facet_s6,
@@ -37,6 +38,7 @@ module correction (
     localparam int CHANNELS = 4;
 
     logic        taken;
+    logic        read_slot;
     logic        low_write;
     logic        start;
     logic        table_access;
@@ -75,19 +77,36 @@ module correction (
 
     // A low-half write only fills the staging register, so it needs no free
     // table cycle. Every other access waits for a cycle without a pixel read.
+    //
+    // A core reset may reach the flops behind the table's enable and write
+    // pins in any order, and the table keeps its contents over that reset.
+    // Each term of those pins is therefore either a flop that the reset
+    // clears to 0 and that enters uninverted (tbl_req, pix_s6), or a flop
+    // without reset (taken, read_slot, and the bridge's access registers),
+    // which the assertion cannot change. At the assertion the pins can only
+    // fall, and the table address stays as it is. After one clk_core edge
+    // in reset, tbl_req and pix_s5 are 0, so taken and read_slot are 0 too.
     assign low_write    = tbl_write & ~tbl_high;
-    assign start        = tbl_req & ~taken & (low_write | ~pix_s6);
+    assign start        = tbl_req & ~taken & (low_write | ~read_slot);
     assign table_access = start & ~low_write;
+
+    // read_slot equals pix_s6 except in a reset: the cycle holds a pixel's
+    // table read.
+    always_ff @(posedge clk) begin
+        read_slot <= pix_s5;
+    end
 
     // taken stays set from the start of an access until tbl_req falls, so a
     // request still held in the cycle after tbl_done is not served twice.
+    always_ff @(posedge clk) begin
+        taken <= tbl_req & (taken | start);
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            taken        <= 1'b0;
             read_pending <= 1'b0;
             tbl_done     <= 1'b0;
         end else begin
-            taken        <= tbl_req & (taken | start);
             read_pending <= table_access & ~tbl_write;
             tbl_done     <= (start & tbl_write) | read_pending;
         end
@@ -111,10 +130,10 @@ module correction (
     // Facet table, read at S7 and captured at S8
     // ------------------------------------------------------------------------
 
-    // The write pin follows a started APB table write, so a core reset only
-    // lowers it, and it is 0 whenever the macro is idle.
+    // The write pin follows a started APB table write, so it is 0 whenever
+    // the macro is idle.
     assign table_enable = pix_s6 | table_access;
-    assign table_addr   = pix_s6 ? {facet_s6, xraw_s6[9:5]} : tbl_index;
+    assign table_addr   = read_slot ? {facet_s6, xraw_s6[9:5]} : tbl_index;
 
     sram_256x64 u_table (
         .clk    (clk),

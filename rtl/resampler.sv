@@ -16,6 +16,7 @@ module resampler
     input  logic [9:0]  xraw_s2,
     input  logic [2:0]  facet_s2,
     input  logic        first_s2,
+    output logic        pix_s5,
     output logic        pix_s6,
     output logic [9:0]  xraw_s6,
     output logic [2:0]  facet_s6,
@@ -47,6 +48,7 @@ module resampler
     end
 
     assign pix_stage = {pix_valid[7:3], pix_s2};
+    assign pix_s5    = pix_valid[5];
     assign pix_s6    = pix_valid[6];
     assign pix_s8    = pix_valid[8];
 

@@ -217,6 +217,7 @@ module scanrx (
     // Resampler and correction
     // -----------------------------------------------------------------------
 
+    logic        pix_s5;
     logic        pix_s6;
     logic [9:0]  xraw_s6;
     logic [2:0]  facet_s6;
@@ -248,6 +249,7 @@ module scanrx (
         .xraw_s2    (xraw_s2),
         .facet_s2   (facet_s2),
         .first_s2   (first_s2),
+        .pix_s5     (pix_s5),
         .pix_s6     (pix_s6),
         .xraw_s6    (xraw_s6),
         .facet_s6   (facet_s6),
@@ -262,6 +264,7 @@ module scanrx (
         .clk        (clk_core),
         .rst_n      (rst_core_sync_n),
         .scan_en    (scan_en),
+        .pix_s5     (pix_s5),
         .pix_s6     (pix_s6),
         .xraw_s6    (xraw_s6),
         .facet_s6   (facet_s6),

@@ -67,7 +67,8 @@ extra_rules = false
 [[extra_bench]]
 top      = "scanrx_tb"
 files    = ["tb/scanrx_tb.sv", "tb/table_pin_check.sv", "tb/divider_race_monitor.sv",
-            "tb/table_access_check.sv", "tb/table_use_check.sv", "tb/design_checks_bind.sv"]
+            "tb/table_access_check.sv", "tb/table_use_check.sv", "tb/reset_skew_check.sv",
+            "tb/design_checks_bind.sv"]
 plusargs = [
     "+test=workload",
     "+test=lines",
@@ -78,7 +79,8 @@ plusargs = [
     "+test=reset_apb",
     "+test=reset_both +seed=1",
     "+test=period_race",
-    "+test=table_reset"
+    "+test=table_reset",
+    "+test=table_skew"
 ]
 
 # ---------------------------------------------------------------------------

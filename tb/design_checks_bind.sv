@@ -50,3 +50,22 @@ bind sg13g2_slgcp_1 table_use_gate u_table_use_gate (
     .GATE (GATE),
     .SCE  (SCE)
 );
+
+bind apb_bridge bridge_reset_skew u_bridge_reset_skew (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .tbl_req (tbl_req)
+);
+
+bind correction table_reset_pins u_table_reset_pins (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (u_table.enable),
+    .write     (u_table.write),
+    .tbl_req   (tbl_req),
+    .tbl_write (tbl_write),
+    .tbl_high  (tbl_high),
+    .tbl_done  (tbl_done),
+    .taken     (taken),
+    .pix_s6    (pix_s6)
+);
