@@ -35,7 +35,10 @@ on its final database (``runs/release_1_2.rst``,
 ``runs/metal_eco_trial.rst``). Findings R4-1 to R4-3 are faults of the
 released RTL, each shown by an input that breaks a rule of the
 specification. Their tests fail on the RTL of ``59234ca`` and pass on the
-mended RTL (``runs/rtl_mends_tests.rst``).
+mended RTL (``runs/rtl_mends_tests.rst``). Finding R4-4 is a fault of the
+release 1.2 RTL that rests on the order in which the core reset reaches its
+flops. Its test fails on the RTL of ``7454799`` and passes on ``cb702a1``
+("Release 1.3: the facet table reset mend", section 2).
 
 .. table:: Review findings
 
@@ -115,4 +118,10 @@ mended RTL (``runs/rtl_mends_tests.rst``).
            raises the table's write pin inside the               table write, so the reset only lowers it    second bench, bench
            macro's setup window and can write the                                                            run table_reset
            table, which must keep its contents
+   R4-4    A core reset that clears the pixel read     serious   each term of the table's enable and write   reset skew model and    closed
+           or the request hold before the bridge's               pins is an uninverted flop that the reset   table reset pin check
+           request raises the table's enable and                 clears or a flop without reset, and the     of the second bench,
+           write pins: a TABLE_HI write waiting for              address select is a flop without reset      bench run table_skew
+           a pixel's table read, or the cycle after              (spec 5.2)
+           a table write
    ======  ==========================================  ========  ==========================================  ======================  ======

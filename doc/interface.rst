@@ -191,6 +191,10 @@ has the outcome stated, or is stated as free.
    rst_core_n asserted while an access   order is free: the access ends either normally or with
    is in flight, 4 or more clk_apb       apb_pslverr = 1
    cycles after it started
+   rst_core_n asserted in the clk_core   that word may hold the old word, the new one or neither,
+   cycle in which the core writes a      and the access ends with apb_pslverr = 1; every other
+   TABLE_HI word into the table          table word keeps its contents, in whatever order the
+                                         reset reaches the core's flops
    access in the first clk_apb cycle     ends with apb_pslverr = 1, since the APB side sees the core
    after rst_core_n rises, rst_apb_n     reset released 2 to 3 clk_apb cycles later
    having risen 2 or more clk_apb

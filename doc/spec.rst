@@ -503,6 +503,17 @@ domain and the two-flop reset synchronizer there.
                ``apb_pready`` is 0 while the APB domain is in reset
    ==========  ===================================================================
 
+The core reset reaches its flops in any order, and the facet table keeps
+its contents whatever that order. Each term of the table's enable and
+write pins is a flop that rst_core_n clears to 0 and that enters
+uninverted, or a flop without reset, and the table address and write data
+come from flops without reset. At an assertion the enable and write pins
+can therefore only fall, and the address and data stay as they are. A
+reset asserted in the clk_core cycle in which the core writes a TABLE_HI
+word can cut that write short, so that word may hold the old word, the new
+one or neither, and its access ends with ``apb_pslverr`` = 1. No other
+word changes.
+
 5.3 Clock gating and scan
 -------------------------
 

@@ -18,7 +18,8 @@ plusargs. Every run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the
 number of failed checks. Each failed check prints one ``BENCH FAIL`` line
 with the time, the case, the pixel or access, and the expected and seen
 values, and a run stops after ten of them (``+max_fail=N`` changes this).
-A second bench adds four checks inside the design (section 6).
+A second bench adds five checks and a reset skew model inside the design
+(section 6).
 
 The clocks are generated in whole picoseconds. clk_core takes its period
 from ``+period_ns`` (8.695 ns by default) and clk_apb runs at 20 ns with an
@@ -108,6 +109,10 @@ findings".
                         divider start of their facet (see below)
    +test=table_reset    rst_core_n during pixel table reads after a register   spec 5.2; interface 3, 4
                         write, then every table word read back (see below)
+   +test=table_skew     rst_core_n in each core cycle around a TABLE_HI        spec 5.2; interface 4
+                        write in mid-line, with the reset skew model of
+                        section 6 in the second bench, then every table
+                        word read back (see below)
    ===================  =====================================================  ===========================
 
 Case queues fills the bank queues of block specification section 4.2 with
@@ -173,6 +178,23 @@ of four successive clk_core edges about 200 samples after a start of scan,
 where pixels read the table in every other cycle, and each lasts at least
 160 ns. The clear sweep is waited for after each one, and at the end every
 word must read back as written (block specification, section 5.2).
+
+Run table_skew also loads all 256 table words, and then makes 42 trials in
+mid-line. Each trial starts a line, writes TABLE_LO of word 200 + trial
+180 to 186 clk_core cycles after the start of scan, where pixels read the
+table in every other cycle, and then starts the TABLE_HI write of that word
+with the inverted word. rst_core_n falls 150 ps before the clk_core edge
+that lies 5, 6, 7, 8, 9, 10 or 18 edges after the setup edge of the
+TABLE_HI write, moved by whole clk_core cycles off the clk_apb edges, and
+lasts at least 160 ns. Offsets 5 to 10 put the reset into the core cycles
+in which the request reaches the table, and offset 18 lets the write end
+normally. Each of the six passes over the seven offsets starts the write
+one cycle later in the line. At the end a TABLE_HI write that ended
+normally must read back as the new word, one that the reset cut off as
+either the old or the new word, and every other word as first written. The
+run fails unless some writes ended normally and some were cut off. The
+reset skew model and the pin rule of section 6 are what this run is for;
+the design's own bench runs it without them.
 
 Every run also applies the following checks at every cycle, from the first
 reset on.
@@ -327,9 +349,11 @@ agrees with it.
 ===========================
 
 The bench check of the sign-off command does not let the testbench reach
-inside the design, so the four checks that need internal signals run in a
+inside the design, so the checks that need internal signals, and the reset
+skew model of run table_skew, run in a
 second bench (``[[extra_bench]]`` in ``signoff/scanrx.toml``). It is
-``scanrx_tb`` with the checks bound into the design, on the same ten runs.
+``scanrx_tb`` with the checks bound into the design, on the same eleven
+runs.
 The coverage check runs it beside the design's own bench, and the bench
 check does not. The mutant check also builds it, but on its flattened
 netlist of the mutated design, in which ``correction`` and ``facet_timing``
@@ -357,9 +381,26 @@ checks are given in the following table.
                              table macro and every   TABLE_HI or TABLE_LO write at the APB ports
                              ``sg13g2_slgcp_1``      accounts for, and in any run but period_race
                                                      without both kinds of table write
+   ``table_reset_pins``      ``correction``, at the  where the facet table's ``enable`` or ``write``
+                             pins of ``u_table``     rises between a core reset assertion and the next
+                                                     clk_core edge, in every run; in run table_skew
+                                                     also unless some assertions met a TABLE_HI write
+                                                     waiting for a pixel's table read and some met
+                                                     the cycle after a TABLE_HI table write
+   ``bridge_reset_skew``     ``apb_bridge``          fails nothing: in run table_skew it holds
+                                                     ``tbl_req`` at its value for 250 ps after each
+                                                     core reset assertion and then clears it
    ========================  ======================  ==================================================
 
-The pin check is placed at the facet table's wrapper only. The line banks
+The reset skew model stands for a core reset that reaches the bridge's
+request flop 250 ps after every other sink of the reset tree. Zero-delay
+simulation clears all sinks at once, so a fault that rests on their order
+shows only with such a model. The facet table keeps its contents over a
+core reset (block specification, section 5.2), so at an assertion its
+enable and write pins may only fall, in whatever order the reset reaches
+their flops.
+
+The pin checks are placed at the facet table's wrapper only. The line banks
 drive their write pins in the same way on purpose, because the clear sweep
 rewrites every bank word after a core reset. The monitor prints each PERIOD
 write that it counts.
@@ -409,10 +450,13 @@ The following points are not checked, or only in part:
 - INCREMENT is read 64 clk_core cycles after its PERIOD write has completed,
   in runs apb and period_race, so the core takes the read more than 64
   cycles after the write.
-- A core reset that reaches the table's pins inside the macro's setup and
-  hold window is not simulated, since the simulation has no delays. Run
-  table_reset therefore passes with a write pin that rises at a reset
-  assertion, and only the pin check of section 6 fails on it.
+- The simulation has no delays, so a core reset that reaches the table's
+  pins inside the macro's setup and hold window is judged by the pin rules
+  of section 6 alone: a write pin that rises at a reset assertion fails
+  them, while runs table_reset and table_skew read back the requested
+  word. The reset skew model covers one order of the reset tree's sinks,
+  the bridge's request flop 250 ps after the rest. The opposite order and
+  other sinks are not modelled.
 - The pin check samples the pins at both clock edges, not continuously.
 - The scan ports are held at 0, since scan shift has its own simulation.
 - ``apb_prdata`` in the response to a write is not compared, since the

@@ -61,9 +61,11 @@ extra_rules = false
 # too. The mutant check builds it on a flattened netlist, where only the
 # table use check, bound to the ports, the table macro and the kit clock
 # gates, is placed. The others fail wherever the facet table's write pin is
-# 1 while its enable is 0, in run period_race unless a PERIOD write meets
-# the divider start of its facet, and at an APB table request that is not
-# served exactly once.
+# 1 while its enable is 0, wherever either pin rises between a core reset
+# assertion and the next clk_core edge, in run period_race unless a PERIOD
+# write meets the divider start of its facet, and at an APB table request
+# that is not served exactly once. In run table_skew the bridge's table
+# request sees each core reset 250 ps after the other sinks.
 [[extra_bench]]
 top      = "scanrx_tb"
 files    = ["tb/scanrx_tb.sv", "tb/table_pin_check.sv", "tb/divider_race_monitor.sv",
