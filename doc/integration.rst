@@ -16,26 +16,23 @@ macros inside. Its function, ports and registers are given in
 This sheet gives what the chip needs to place, connect, clock, test and
 time the block.
 
-Every figure below comes from release 1.2 and from the sign-off run of its
-build, unless a table or sentence names another source. The release 1.2
-build started with ``make signoff`` from a clean checkout of commit
-``1eeae27``. Its checkout was then moved to ``cd92a93``, which mends the
-ECO stage, and ``make signoff`` ran the ECO stage and every later stage
-again on that commit.
-The release commit is ``dcc8d76``, and its sign-off status is given
-in section 11. Release 1.1 (release commit ``6b2a644``) is the previous
-release.
+Every figure below comes from release 1.3 and from the sign-off run of its
+build, unless a table or sentence names another source. The release 1.3
+build ran every stage once with ``make signoff`` from a clean checkout of
+commit ``cb702a1``. The release commit holds this sheet and the release 1.3
+views, and its sign-off status is given in section 11. Release 1.2
+(release commit ``dcc8d76``) is the previous release.
 
 Ten tables of this sheet are written by ``scripts/datasheet.py``, and the
 script is rerun rather than the tables edited. It reads the hand-off views
-that the release 1.2 build wrote (``build/scanrx/views``), the report of
+that the release 1.3 build wrote (``build/scanrx/views``), the report of
 that build's sign-off run (``build/signoff/scanrx-full/report.json``) and
 the port slack tables that the views stage of the build wrote
 (``build/scanrx/reports``)::
 
    scripts/datasheet.py build/scanrx/views \
        build/signoff/scanrx-full/report.json build/scanrx/reports \
-       --release "release 1.2"
+       --release "release 1.3"
 
 Its tables are pin sides, south edge pin order, antenna areas, supply
 straps, clock pins, input checks, clock to output, port slack, power and
@@ -74,12 +71,12 @@ below.
 =======
 
 Each interface has its own edge. The pin sides and spans below were read
-from the pin-order view of release 1.2, which ``flow/scripts/views.tcl``
-writes from the final database. The pin order is release 1.1's, and the
-release 1.2 sign-off found the rebuilt pin-order view equal to the one
-committed for release 1.1 (check rebuilt).
+from the pin-order view of release 1.3, which ``flow/scripts/views.tcl``
+writes from the final database. The pin order is that of releases 1.1 and
+1.2, and the release 1.3 sign-off found the rebuilt pin-order view equal to
+the one committed for release 1.2 (check rebuilt).
 
-.. table:: Pin sides (release 1.2)
+.. table:: Pin sides (release 1.3)
 
    =====  =================================  ====  ======  ======  =======================
    Edge   Pins                               Bits  Layer   Pitch   Span along the edge
@@ -105,11 +102,13 @@ each bit to the position that the pin-order view gives.
 Each signal pin of the LEF abstract gives, on its own layer, the gate area
 that a wire into it charges (ANTENNAGATEAREA) and the diffusion area that
 drains it (ANTENNADIFFAREA). In the release 1.2 final netlist each input
-pin reaches one buffer or delay cell and no diode, and each output pin is
-driven by one sg13g2_buf_1 with no other input on its net. The areas are
+pin reached one buffer or delay cell and no diode, and each output pin was
+driven by one sg13g2_buf_1 with no other input on its net; release 1.3
+buffers the ports with the same flow, and its sign-off found no port that
+meets logic without a buffer between (check electrical). The areas are
 listed below.
 
-.. table:: Antenna areas of the signal pins in um2 (release 1.2 LEF abstract)
+.. table:: Antenna areas of the signal pins in um2 (release 1.3 LEF abstract)
 
    ============  =====  ================  ==============
    Pins          Count  Gate area         Diffusion area
@@ -122,7 +121,7 @@ listed below.
 The south edge, which the chip's clock, reset and test wiring meets, is
 listed below from east to west.
 
-.. table:: South edge pin order (release 1.2)
+.. table:: South edge pin order (release 1.3)
 
    ==========  =======  ===========  ======
    Pin         x (um)   Pin          x (um)
@@ -147,10 +146,10 @@ listed below from east to west.
 The block owns Metal1 to Metal5 and TopMetal1. Its supply pins are the
 TopMetal1 straps of the grid, which run north to south over the full die
 height. TopMetal2 is left to the chip, and the block draws no shape on it
-(check_topmetal2.py on the release 1.2 GDS found 0 shapes, 0 labels and
+(check_topmetal2.py on the release 1.3 GDS found 0 shapes, 0 labels and
 0 TM2.bR spacing violations on TopMetal2). The straps are listed below, with x as the strap centre.
 
-.. table:: TopMetal1 supply straps (release 1.2 LEF abstract)
+.. table:: TopMetal1 supply straps (release 1.3 LEF abstract)
 
    ===  ======  ======  =======  ==================================  ==========
    Net  Straps  Width   Pitch    Centres                             Pin shapes
@@ -195,23 +194,23 @@ The rows that the logic and the spare groups leave free hold the kit's
 decap cells, with plain fill only in gaps too short for a decap. They add
 capacitance between VDD and VSS inside the block, which the chip's supply
 analysis can count. The figures below were read by
-``scripts/report_decap.tcl`` from the release 1.2 final database. Its
+``scripts/report_decap.tcl`` from the release 1.3 final database. Its
 capacitance per cell comes from ngspice on the kit's typical models at
 1.20 V and 25 C (``scripts/decap_capacitance.sh``), so the capacitance is
 an estimate.
 
-.. table:: Decap fill (release 1.2 final database)
+.. table:: Decap fill (release 1.3 final database)
 
    ======================================  =============
    Figure                                  Value
    ======================================  =============
-   sg13g2_decap_8                          75,757 cells
-   sg13g2_decap_4                          9,540 cells
-   decap area                              1,031,412 um2
-   share of the core area                  34.4%
-   capacitance, typical corner             2,858 pF
+   sg13g2_decap_8                          75,816 cells
+   sg13g2_decap_4                          9,652 cells
+   decap area                              1,032,974 um2
+   share of the core area                  34.5%
+   capacitance, typical corner             2,863 pF
    capacitance within 50 um of a clock
-   buf_16 or buf_8                         1,793 pF
+   buf_16 or buf_8                         1,508 pF
    ======================================  =============
 
 By the kit's typical Liberty values the decaps leak 0.064 mW, most of the
@@ -231,61 +230,62 @@ registers. A trunk from the pin feeds a balanced H-tree, whose taps feed
 local drivers. These feed the clock gates, each with its own driver, and
 below them mid and leaf buffers sized from their loads. The tree has no
 delay chains, no dummy loads and no useful-skew buffers. In the
-release 1.2 final netlist every clk_core flop sits 12 cells below the pin,
+release 1.3 final netlist every clk_core flop sits 11 cells below the pin,
 and each SRAM is clocked by a buffer at the level of the clock gates, three
 cells higher (``scripts/report_clock_tree.tcl``). The SRAM clocks
-therefore arrive up to 0.586 ns ahead of the mean at the slow corner. The
-release 1.2 sign-off measured 0.315 ns of clk_core register skew at the
-slow corner and 128.9 ps of clock-pin slew at the typical corner (check
+therefore arrive up to 0.579 ns ahead of the mean at the slow corner. The
+release 1.3 sign-off measured 0.311 ns of clk_core register skew at the
+slow corner and 118.1 ps of clock-pin slew at the typical corner (check
 clocks, limit 150 ps).
 
 The clock pins are listed below with their load and the earliest and
-latest tree paths of the release 1.2 Liberty views, and with the mean
-register insertion from the release 1.2 sign-off report.
+latest tree paths of the release 1.3 Liberty views, and with the mean
+register insertion from the release 1.3 sign-off report.
 
-.. table:: Clock pins (release 1.2 Liberty views and sign-off)
+.. table:: Clock pins (release 1.3 Liberty views and sign-off)
 
    ========  =======  =============  ===============  ===================
    Clock     Corner   Pin load (fF)  Tree paths (ns)  Mean insertion (ns)
    ========  =======  =============  ===============  ===================
-   clk_apb   slow     95.7           0.753 to 0.824   0.989
-   clk_apb   typical  -              -                0.629
-   clk_apb   fast     81.1           0.347 to 0.383   0.427
-   clk_core  slow     88.9           1.213 to 1.942   1.977
-   clk_core  typical  -              -                1.260
-   clk_core  fast     75.7           0.554 to 0.863   0.855
+   clk_apb   slow     95.1           0.763 to 0.840   1.007
+   clk_apb   typical  -              -                0.640
+   clk_apb   fast     80.6           0.354 to 0.387   0.433
+   clk_core  slow     87.9           1.157 to 1.868   1.912
+   clk_core  typical  -              -                1.218
+   clk_core  fast     74.9           0.522 to 0.822   0.823
    ========  =======  =============  ===============  ===================
 
 The arrival at the port registers and at the SRAM clocks is listed below,
-from check_port_registers.tcl on the release 1.2 final database with the
+from check_port_registers.tcl on the release 1.3 final database with the
 hand-off parasitics. Its mean over every flop of each clock, the 416 spare
 flops of clk_core included (section 7), equals the sign-off mean above at
 both corners.
 
-.. table:: Clock arrival at port registers and SRAM clocks in ns (release 1.2)
+.. table:: Clock arrival at port registers and SRAM clocks in ns (release 1.3)
 
    ========  ======  ==============  ======  ==============
    Clock     Corner  Port registers  Offset  SRAM clocks
    ========  ======  ==============  ======  ==============
-   clk_core  slow    1.836 to 1.994  0.141   1.391 to 1.479
-   clk_core  fast    0.788 to 0.866  0.067   0.605 to 0.648
-   clk_apb   slow    0.980 to 1.005  0.016   none
-   clk_apb   fast    0.422 to 0.434  0.008   none
+   clk_core  slow    1.774 to 1.911  0.138   1.333 to 1.377
+   clk_core  fast    0.767 to 0.820  0.056   0.572 to 0.594
+   clk_apb   slow    0.997 to 1.029  0.022   none
+   clk_apb   fast    0.430 to 0.441  0.008   none
    ========  ======  ==============  ======  ==============
 
 The register skew of clk_core, the latest minus the earliest flop, is
-0.330 ns at the slow corner and 0.147 ns at the fast corner, and that of
-clk_apb 0.070 and 0.035 ns (``scripts/report_clock_tree.tcl`` on the release
-1.2 final database with the sign-off run's parasitics, with the 5% late
+0.326 ns at the slow corner and 0.133 ns at the fast corner, and that of
+clk_apb 0.063 and 0.028 ns (``scripts/report_clock_tree.tcl`` on the release
+1.3 final database with the sign-off run's parasitics, with the 5% late
 derate). Without the derate the slow-corner skew of clk_core is the
-sign-off figure above, 0.315 ns.
+sign-off figure above, 0.311 ns.
 
 The offset is the largest distance of a port register's arrival from the
 mean over every flop of the clock. The limit of check_port_registers.tcl is
-0.300 ns for clk_core and 0.400 ns for clk_apb. The release 1.2 sign-off's
-own measure of the port skew, on its wider set of port registers, is
-0.146 ns at worst against its limit of 0.500 ns (check clocks). Its worst
-register is spare_g035_flop_0, the last flop of scan chain 7.
+0.300 ns for clk_core and 0.400 ns for clk_apb. The release 1.3 sign-off's
+own measure of the port skew, on its wider set of 137 port registers, is
+0.138 ns at worst against its limit of 0.500 ns (check clocks). Its worst
+register is u_adc_input.samples_s0[6] at the slow corner and
+spare_g200_flop_1, the last flop of scan chain 7, at the fast corner.
 
 The port budgets count from the mean register arrival (section 5). The
 chip's tree must therefore deliver each clock to the block's pin so that
@@ -311,7 +311,7 @@ registers. Each input was driven by sg13g2_buf_4 and each output drove
    apb_*       clk_apb   10.0 ns in, out   APB3 fabric
    ==========  ========  ================  ===================================
 
-The release 1.2 Liberty views give the input checks and output delays
+The release 1.3 Liberty views give the input checks and output delays
 below, at the block's clock pin with the block's own tree included. A
 negative setup time lets the data arrive after the clock edge at the pin.
 Each cell holds the worst bit of the group, the pin load spans both views,
@@ -320,57 +320,58 @@ The setup and hold values include the block's 5% derate. The clock to
 output times are nominal, so that the cell derate of the chip's constraints
 completes them.
 
-.. table:: Input checks in ns (release 1.2 Liberty views)
+.. table:: Input checks in ns (release 1.3 Liberty views)
 
    ============  ========  ==========  =========  ==========  =========  ==============
    Inputs        Clock     Setup slow  Hold slow  Setup fast  Hold fast  Pin load
    ============  ========  ==========  =========  ==========  =========  ==============
-   adc_*         clk_core  -0.321      1.324      -0.208      0.618      2.7 to 11.5 fF
-   apb_*         clk_apb   2.276       0.393      0.760       0.207      2.3 to 8.8 fF
-   scan_in[7:0]  clk_core  -0.497      1.355      -0.262      0.629      4.2 to 7.5 fF
-   scan_in[8]    clk_apb   0.028       0.221      -0.065      0.161      4.1 to 4.2 fF
+   adc_*         clk_core  -0.222      1.279      -0.208      0.598      2.5 to 12.1 fF
+   apb_*         clk_apb   2.530       0.401      0.881       0.207      2.4 to 7.7 fF
+   scan_in[7:0]  clk_core  -0.514      1.329      -0.257      0.635      4.1 to 7.5 fF
+   scan_in[8]    clk_apb   0.040       0.218      -0.065      0.164      4.1 to 4.2 fF
    ============  ========  ==========  =========  ==========  =========  ==============
 
-.. table:: Clock to output in ns at 20 fF (release 1.2 Liberty views)
+.. table:: Clock to output in ns at 20 fF (release 1.3 Liberty views)
 
    =============  ========  ==============  ==============
    Outputs        Clock     Slow            Fast
    =============  ========  ==============  ==============
-   adc_facet      clk_core  2.674 to 2.843  1.131 to 1.188
-   apb_*          clk_apb   1.321 to 1.605  0.582 to 0.680
-   feat_*         clk_core  2.322 to 2.623  1.002 to 1.117
-   scan_out[7:0]  clk_core  2.737 to 4.508  1.154 to 1.896
-   scan_out[8]    clk_apb   1.943 to 1.993  0.820 to 0.833
+   adc_facet      clk_core  2.676 to 2.807  1.123 to 1.166
+   apb_*          clk_apb   1.330 to 1.602  0.587 to 0.675
+   feat_*         clk_core  2.251 to 2.496  0.965 to 1.057
+   scan_out[7:0]  clk_core  2.435 to 3.961  1.022 to 1.748
+   scan_out[8]    clk_apb   1.981 to 2.036  0.833 to 0.849
    =============  ========  ==============  ==============
 
 The slack of each port group against the budgets, with the derate, is
 listed below. It was computed with OpenSTA (in OpenROAD) by
-``flow/scripts/handoff_sdc.tcl`` on the release 1.2 final database with
+``flow/scripts/handoff_sdc.tcl`` on the release 1.3 final database with
 the hand-off parasitics and the functional constraints.
 
-.. table:: Port slack in ns (release 1.2, OpenSTA, hand-off parasitics)
+.. table:: Port slack in ns (release 1.3, OpenSTA, hand-off parasitics)
 
    =========  ==========  =========  ==========  =========  ========================================
    Ports      Setup slow  Hold slow  Setup fast  Hold fast  Worst bits
    =========  ==========  =========  ==========  =========  ========================================
-   adc_* in   1.173       0.336      2.135       0.096      setup adc_valid, hold adc_fl2[11]
-   adc_facet  1.659       0.793      2.371       0.265      setup adc_facet[0], hold adc_facet[1]
-   apb_* in   6.234       0.329      8.236       0.100      setup apb_psel, hold apb_pwdata[20]
-   apb_* out  8.554       0.451      9.075       0.153      setup apb_prdata[25], hold apb_prdata[1]
-                                                            (slow) and apb_prdata[30] (fast)
-   feat_*     3.661       0.454      4.203       0.140      setup feat_data[40], hold feat_data[13]
+   adc_* in   1.136       0.325      2.168       0.087      setup adc_sos_time[0] (slow) and
+                                                            adc_halo[10] (fast), hold adc_fl1[7]
+                                                            (slow) and adc_halo[11] (fast)
+   adc_facet  1.629       0.860      2.361       0.288      setup adc_facet[1], hold adc_facet[2]
+   apb_* in   5.968       0.328      8.110       0.102      setup apb_psel, hold apb_pwdata[4]
+   apb_* out  8.572       0.445      9.086       0.152      setup apb_prdata[25], hold apb_prdata[1]
+   feat_*     3.730       0.445      4.233       0.134      setup feat_data[8], hold feat_data[15]
                                                             (slow) and feat_valid (fast)
    =========  ==========  =========  ==========  =========  ========================================
 
 Every port meets setup and hold at both corners. The worst hold slack of
-``adc_sos_time`` is 0.185 ns at the fast corner. Timed with the hand-off
-constraints, the release 1.2 Liberty views give at most 0.069 ns more
-setup slack and at most 0.062 ns less hold slack than the flat timing of
+``adc_sos_time`` is 0.117 ns at the fast corner. Timed with the hand-off
+constraints, the release 1.3 Liberty views give at most 0.072 ns more
+setup slack and at most 0.065 ns less hold slack than the flat timing of
 the final database (check_views_timing.py in the release build's
-``make signoff``, largest at the slow corner, at feat_data[24] in the
-functional mode and scan_out[7] in shift).
+``make signoff``, largest at the slow corner, at apb_prdata[20] in both
+modes).
 
-The release 1.2 mode constraints hold each outside delay as a plain value
+The release 1.3 mode constraints hold each outside delay as a plain value
 against its clock port, so they time the block without the sign-off tools.
 Each value is the budget plus the clock arrival at the register that the
 flow's constraints take as reference, late for ``-max`` and early for
@@ -410,8 +411,15 @@ the APB side sees the core enter reset, ends with ``apb_pslverr`` = 1
 clk_apb cycle after ``rst_core_n`` rises therefore also fails where
 ``rst_apb_n`` rose 2 or more clk_apb cycles earlier, because the APB side
 sees the release 2 to 3 clk_apb cycles later. The bench runs reset_core,
-reset_apb and reset_both cover these cases and passed in the release 1.2
+reset_apb and reset_both cover these cases and passed in the release 1.3
 sign-off.
+
+The facet table keeps its contents over ``rst_core_n``, in whatever order
+the reset reaches the core's flops. A reset asserted in the clk_core cycle
+in which the core writes a TABLE_HI word can cut that write short: that
+word may then hold the old word, the new one or neither, and its access
+ends with ``apb_pslverr`` = 1, so software writes it again. No other word
+changes ("Talkeetna-ScanRx block specification", section 5.2).
 
 Inside the block the pin resets are bounded at 8.0 ns to their
 synchronizers, and the Liberty views carry that bound as setup arcs on both
@@ -421,32 +429,32 @@ resets act directly on the flops.
 7. Scan
 =======
 
-Full scan replaces every one of the 5,253 functional flops, and the 416
-spare flops (section 12) are scan flops too, so the chains hold 5,669
+Full scan replaces every one of the 5,254 functional flops, and the 416
+spare flops (section 12) are scan flops too, so the chains hold 5,670
 flops. Nine chains are stitched by clock domain and location, then
 reordered along the leaves of the clock tree. The chains below were traced
-from ``scan_out`` back to ``scan_in`` in the release 1.2 final netlist.
+from ``scan_out`` back to ``scan_in`` in the release 1.3 final netlist.
 
-.. table:: Scan chains (release 1.2)
+.. table:: Scan chains (release 1.3)
 
    =====  ========  =====  ===========  ==========================================
    Chain  Clock     Flops  Spare flops  Last flop
    =====  ========  =====  ===========  ==========================================
-   0      clk_core  697    92           spare_g193_flop_0
-   1      clk_core  698    38           spare_g175_flop_0
-   2      clk_core  697    36           u_line_buffer.line_s11[21]
-   3      clk_core  698    58           u_feature_out.feat_data[13]
-   4      clk_core  697    36           u_line_buffer.u_slot2.stored_even_s11[37]
-   5      clk_core  698    46           u_facet_timing.inc_next[13]
-   6      clk_core  697    30           u_correction.g_gain[2].high_s9[6]
-   7      clk_core  698    80           spare_g035_flop_0
-   8      clk_apb   89     0            u_apb_slave.hold_addr[7]
+   0      clk_core  697    92           spare_g026_flop_0
+   1      clk_core  698    38           u_resampler.u_fir_fl1.g_tap[2].high_s4[0]
+   2      clk_core  697    40           u_adc_input.samples_s0[0]
+   3      clk_core  698    54           u_feature_out.width_s15[1]
+   4      clk_core  698    36           u_resampler.u_fir_halo.delay_line[2]
+   5      clk_core  697    46           u_line_buffer.u_slot2.expected_line[30]
+   6      clk_core  698    30           u_facet_timing.line_count[11]
+   7      clk_core  698    80           spare_g200_flop_1
+   8      clk_apb   89     0            u_apb_slave.hold_wdata[26]
    =====  ========  =====  ===========  ==========================================
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and no chain ends on
 the first stage of a synchronizer. A spare flop captures 0, since its D
-input is tied low. The scan shift simulation of the release 1.2 final
-netlist shifted 22,784 bits of walking zero and 0011 through every chain
+input is tied low. The scan shift simulation of the release 1.3 final
+netlist shifted 22,788 bits of walking zero and 0011 through every chain
 and read them out as sent. The test pins are used as listed below.
 
 .. table:: Test pins
@@ -474,9 +482,9 @@ RM_IHPSG13_1P_512x64_c2_bm_bist and one RM_IHPSG13_1P_256x64_c2_bm_bist).
 They are not scanned. Their BIST ports, a second set of enable, address
 and data pins for a BIST controller, are tied off inside the block, so no
 BIST of the chip can reach them. The ties below were read from the release
-1.2 final netlist, in which every tied macro pin has a tie cell of its own.
+1.3 final netlist, in which every tied macro pin has a tie cell of its own.
 
-.. table:: Tied SRAM pins (release 1.2 final netlist)
+.. table:: Tied SRAM pins (release 1.3 final netlist)
 
    ===========================================  =====  ==================================
    Pins                                         Tie    Note
@@ -499,7 +507,7 @@ The GDS holds the macros' layout in full, merged from the flow's copies of
 the kit's sg13g2_sram library under the kit's cell names. These copies
 match the library's GDS on every drawn layer, and the library's copy has
 one more shape, a prBoundary.boundary box over the whole macro. The
-sign-off DRC and LVS of release 1.2 treat the macros as black boxes and
+sign-off DRC and LVS of release 1.3 treat the macros as black boxes and
 do not check inside them.
 
 9. Feature-pixel field map
@@ -509,7 +517,7 @@ Each strobed pixel gives one feature pixel, in strobe order, with
 ``feat_valid`` = 1 for one cycle and no back-pressure. ``feat_data`` holds
 its last value while ``feat_valid`` is 0, and both are 0 after core reset.
 At the nominal period of 2048 samples per facet one feature pixel comes per
-2.0 valid cycles (release 1.2 sign-off, workload run of the bench). Because
+2.0 valid cycles (release 1.3 sign-off, workload run of the bench). Because
 a period is at least 1280 samples, pixels come at most 0.8 per valid sample
 on average, and a line gives at most four in any five consecutive valid
 samples. Where a start of scan cuts a line, the old line's last four pixels
@@ -541,149 +549,140 @@ against the classifier before tape-out.
 10. Power and IR drop
 =====================
 
-The power at the bench's workload is listed below from the release 1.2
+The power at the bench's workload is listed below from the release 1.3
 sign-off report (check power). It was computed at the typical corner
 (1.20 V, 25 C) with the activity of a run without cell delays, so glitch
 power is left out, and it is an estimate.
 
-.. table:: Power at the workload (release 1.2 sign-off, estimate)
+.. table:: Power at the workload (release 1.3 sign-off, estimate)
 
    =============  ==========
    Part           Power (mW)
    =============  ==========
-   total          38.16
-   clock network  10.17
+   total          36.73
+   clock network  8.87
    SRAM macros    12.24
-   registers      12.64
-   logic          3.11
+   registers      12.67
+   logic          2.94
    leakage        0.077
    =============  ==========
 
-The total is 31.8 mA from VDD at 1.20 V. It is 4.98 mW above the
-release 1.1 sign-off's 33.18 mW, of which 3.35 mW is in the clock network
-(6.81 mW in release 1.1) and 2.09 mW in the registers (10.55 mW).
+The total is 30.6 mA from VDD at 1.20 V. It is 1.43 mW below the
+release 1.2 sign-off's 38.16 mW, of which 1.30 mW is in the clock network
+(10.17 mW in release 1.2) and 0.16 mW in the logic (3.11 mW); the SRAM
+macros, the registers and the leakage are within 0.04 mW of release 1.2.
 
 The static IR drop of the block is listed below from the same run (check
 ir and its solver logs). It rests on the typical-corner power, so it is an
 estimate too.
 
-.. table:: Static IR drop (release 1.2 sign-off, estimate)
+.. table:: Static IR drop (release 1.3 sign-off, estimate)
 
-   ====  =========  ========  =========  ==========================
+   ====  =========  ========  =========  =========================
    Rail  Drop (mV)  Drop (%)  Limit (%)  Worst node
-   ====  =========  ========  =========  ==========================
-   VDD   1.21       0.101     3          x = 12.45, y = 797.41 um
-   VSS   0.76       0.063     3          x = 1331.76, y = 732.93 um
-   ====  =========  ========  =========  ==========================
+   ====  =========  ========  =========  =========================
+   VDD   1.54       0.129     3          x = 29.04, y = 624.21 um
+   VSS   0.85       0.071     3          x = 467.28, y = 717.81 um
+   ====  =========  ========  =========  =========================
 
 "Talkeetna-ScanRx: requirements" states 3% per rail for the block and that
 the limit is shared between the levels of a hierarchy, whose drops add. It
 states no budget for the chip. If the chip keeps 3% per rail from its
-supply to the block's cells, the block leaves 2.90% on VDD (34.8 mV at
-1.20 V) and 2.94% on VSS (35.2 mV) to the chip's grid, the TopMetal2 straps
+supply to the block's cells, the block leaves 2.87% on VDD (34.5 mV at
+1.20 V) and 2.93% on VSS (35.1 mV) to the chip's grid, the TopMetal2 straps
 and the TopMetal1 straps between them.
 
 11. Sign-off status
 ===================
 
-The sign-off command checked the release 1.2 final database in both modes
+The sign-off command checked the release 1.3 final database in both modes
 at every corner, with nothing pending. Its run in the release build's
-``make signoff`` (``build/signoff/scanrx-full``, on ``cd92a93``) ended as
+``make signoff`` (``build/signoff/scanrx-full``, on ``cb702a1``) ended as
 follows::
 
    SIGNOFF FAIL scanrx (not signed off): 29 passed; failed: rebuilt, record; not applicable: frozen, levels, faults
 
 Its two failed checks compare the build with the views and the run record
-committed for release 1.1, which the release commit replaces. The
+committed for release 1.2, which the release commit replaces. The
 committed LEF abstract, both Liberty views and the four mode constraint
 files differ from the rebuilt ones, and the pin-order view is equal (check
-rebuilt). Four recorded figures differ from the build's by more than the
+rebuilt). Two recorded figures differ from the build's by more than the
 record allows (check record). They are listed below.
 
-.. table:: Figures against the release 1.1 record (release 1.2 sign-off)
+.. table:: Figures against the release 1.2 record (release 1.3 sign-off)
 
    =========================  =============  =============  =========
-   Figure                     Release 1.1    Release 1.2    Tolerance
+   Figure                     Release 1.2    Release 1.3    Tolerance
    =========================  =============  =============  =========
-   cell area (um2)            739,508        831,463        14,800
-   power, estimate (mW)       33.18          38.16          0.66
-   timed endpoints            23,432         24,290         469
-   wire length (um)           2,416,070      2,608,237      48,300
+   power, estimate (mW)       38.16          36.73          0.76
+   wire length (um)           2,608,237      2,532,934      52,200
    =========================  =============  =============  =========
 
-The other 29 checks passed. The 6,864 cells of the spare groups
-(section 12) take about 83,000 um2 in the final netlist by the kit's
-Liberty areas, which is most of the rise in cell area. The run with ``--release`` on the release commit ended as follows::
-
-   SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults
+The other 29 checks passed.
 
 Every own check of the project passed on the same database in the release
 build's ``make signoff``: the enable and broadcast report and
 check_port_registers.tcl at both corners, check_topmetal2.py, the
 four-state and scan shift simulations and the three checks of the hand-off
-views. Setup slack is +0.113 ns at the slow corner, 0.105 ns less than in
-release 1.1 and within the record's tolerance of 0.174 ns, and hold slack
-is +0.059 ns at the fast corner. Every port meets setup and hold
-(section 5). The points below are for the chip team.
+views. Setup slack is +0.220 ns at the slow corner, 0.107 ns more than in
+release 1.2, and hold slack is +0.049 ns at the fast corner, 0.010 ns less.
+Every port meets setup and hold (section 5). The points below are for the
+chip team.
 
-.. table:: Points for integration (release 1.2)
+.. table:: Points for integration (release 1.3)
 
    ==============  ====================================================================
    Item            Note
    ==============  ====================================================================
-   port registers  clk_core port registers lie 0.141 ns from the mean arrival at the
+   port registers  clk_core port registers lie 0.138 ns from the mean arrival at the
                    slow corner, against the 0.300 ns limit
    clock pins      the views assume an ideal edge at the clock ports, and a weak driver
-                   costs up to 69 ps of port slack at the slow corner
+                   costs up to 72 ps of port slack at the slow corner
    decks           the kit's extra DRC rules and density rules were not run on the
                    block, so the chip's fill and density checks must cover them
    SRAM macros     DRC and LVS treat the kit's SRAM macros as black boxes
    ==============  ====================================================================
 
-12. Changes from release 1.1
+12. Changes from release 1.2
 ============================
 
-Release 1.2 keeps the outline, the pins, the macro places and the port
-budgets of release 1.1. The changes that the chip sees are listed below.
+Release 1.3 keeps the outline, the pins and their order, the macro places,
+the port budgets and the spare groups' plan of release 1.2. It is a new
+layout of the RTL of commit ``cb702a1``, so cells and wires have moved. The
+changes that the chip sees are listed below.
 
-.. table:: Changes from release 1.1
+.. table:: Changes from release 1.2
 
    ==============  =========================================================================
    Change          Effect for the chip
    ==============  =========================================================================
-   spare groups    208 groups of 33 spare cells for metal-only ECOs, with two scan flops
-                   each in chains 0 to 7 (section 7)
-   decap fill      2,858 pF between VDD and VSS, an estimate (section 3)
-   clock tree      clk_core mean insertion of 1.977 ns at the slow corner against
-                   2.438 ns, and 88.9 fF of clk_core pin load against 138.0 fF (section 4)
-   PERIOD writes   a write with any of bits 31:20 set gives 0xFFFFF, where release 1.1
-                   clamped bits 19:0 alone (0x00100000 gave 0x50000)
-   INCREMENT       follows a PERIOD write within 64 clk_core cycles also when the write
-                   falls in the cycle in which the divider takes that facet, where release
-                   1.1 kept the old value until the next change of that PERIOD
-   facet table     keeps its contents when rst_core_n is asserted during a pixel's table
-                   read, where such a reset could write a table word in release 1.1
+   facet table     keeps its contents over rst_core_n in whatever order the reset reaches
+                   the core's flops (section 6); in release 1.2 a reset that reached the
+                   pixel read or the request hold before the APB request could raise the
+                   table's enable and write pins while a TABLE_HI write waited for a
+                   pixel's table read, or in the cycle after a TABLE_HI table write
+   clock tree      clk_core mean insertion of 1.912 ns at the slow corner against
+                   1.977 ns, register skew 0.311 ns against 0.315 ns, and 87.9 fF of
+                   clk_core pin load against 88.9 fF (section 4)
+   views           new LEF antenna areas, Liberty views and mode constraints from the
+                   new layout (sections 2 and 5)
+   power           36.73 mW at the workload against 38.16 mW, an estimate (section 10)
    ==============  =========================================================================
 
-One case is left to timing that no check covers: an APB table write that
-waits for a free cycle while a pixel reads the table. A core reset then
-lowers the pixel read and the waiting request through separate reset
-flops, and if the pixel's flop clears first, the macro can see the waiting
-write for an instant, to its own word and with its own data, or to a
-mixed address if the clock edge falls inside the address change.
-
-The last three rows are RTL changes of commit ``1eeae27``, specified in
-"Talkeetna-ScanRx interface", section 3, and "Talkeetna-ScanRx block
-specification", sections 2.2 and 5.2. The bench runs apb, period_race and
-table_reset cover them and passed in the release 1.2 sign-off.
+The first row is the RTL change of commit ``cb702a1``, specified in
+"Talkeetna-ScanRx block specification", section 5.2, and
+"Talkeetna-ScanRx interface", section 4. It adds one flop. Bench run
+table_skew covers it with the reset skew model of the testbench's second
+bench, which the coverage check of the build's sign-off ran and passed;
+the release sign-off judges the design's own bench only.
 
 The spare groups are named ``spare_g000`` to ``spare_g207``, and their
 cells ``spare_gNNN_KIND_K``. Every gate input of a spare sits on a tie-low
 net of its group and every gate output is unconnected, so the netlist views
 and the GDS hold cells with open outputs. The kinds and counts of a group
 are given in "Talkeetna-ScanRx metal-only ECO", section 6.
-``scripts/spare_fit.tcl`` on the release 1.2 final database passed. Every
-logic cell lies at most 128.3 um from a complete group and has at least 44
+``scripts/spare_fit.tcl`` on the release 1.3 final database passed. Every
+logic cell lies at most 127.4 um from a complete group and has at least 44
 spare gates and 4 spare flops within 150 um.
 
 A metal-only ECO of the block keeps every cell and its place, the base

@@ -506,18 +506,21 @@ mended RTL (run tests26-function). ``473a152`` adds the table access check
 (run s7) and ``40e283d`` the table use check (run s7b). The mends changed
 the text of some expressions, so the draw of ``c4637ea`` is not the earlier
 one. The last two commits change no RTL and keep the draw of ``c4637ea``.
+``cb702a1`` mends the facet table's reset and adds run table_skew (run
+fn-29, on that RTL with the documents of ``0097b4d``); its draw numbers the
+u_gate_s8 enable 109.
 
 .. table:: Mutant and coverage results
 
-   =======================  ========  ============  ============  ============  ============  ============
-   Figure                   Bar       ``a94b1a6``   ``00ea6f4``   ``c4637ea``   ``473a152``   ``40e283d``
-   =======================  ========  ============  ============  ============  ============  ============
-   mutants caught, all      26 of 30  28 of 30      29 of 30      29 of 30      29 of 30      30 of 30
-   mutants caught, control  14 of 20  19 of 20      19 of 20      19 of 20      19 of 20      19 of 20
-   survivors                          7, 30, 107    7, 107        7, 108        7, 108        108
-   lines covered            90%       98.6%         98.6%         98.6%         98.6%         98.6%
-   branches covered         90%       96.9%         97.3%         97.3%         97.3%         97.3%
-   =======================  ========  ============  ============  ============  ============  ============
+   =======================  ========  ============  ============  ============  ============  ============  ============
+   Figure                   Bar       ``a94b1a6``   ``00ea6f4``   ``c4637ea``   ``473a152``   ``40e283d``   ``cb702a1``
+   =======================  ========  ============  ============  ============  ============  ============  ============
+   mutants caught, all      26 of 30  28 of 30      29 of 30      29 of 30      29 of 30      30 of 30      30 of 30
+   mutants caught, control  14 of 20  19 of 20      19 of 20      19 of 20      19 of 20      19 of 20      19 of 20
+   survivors                          7, 30, 107    7, 107        7, 108        7, 108        108           109
+   lines covered            90%       98.6%         98.6%         98.6%         98.6%         98.6%         98.6%
+   branches covered         90%       96.9%         97.3%         97.3%         97.3%         97.3%         97.3%
+   =======================  ========  ============  ============  ============  ============  ============  ============
 
 Survivor 30, the timeout gate of facet timing stuck at 1, is caught by run
 lines in case unlocked. Survivor 7 is the table-request hold and survivor
@@ -529,7 +532,9 @@ run s7 the table access check was in the second bench's file list but was
 not elaborated in the mutant check's netlist build, so survivor 7 stood.
 In run s7b the table use check catches mutant 7 (run table_reset, the
 first that the mutant check reports), and the design's own bench alone
-still gives 29 of 30 and 19 of 20. Mutant 108 is the only survivor.
+still gives 29 of 30 and 19 of 20. Mutant 108 is the only survivor, and
+in run fn-29 on ``cb702a1`` the same enable, mutant 109, is the only one;
+the design's own bench alone gives 29 of 30 and 19 of 20 there too.
 
 Case unlocked lengthens run lines from 624 to 959 us of simulated time and
 from 1.1 to 1.6 s of wall time. With four jobs, the bench check took 29 s
@@ -542,4 +547,6 @@ of which 0.40 s was run period_race and 0.36 s run table_reset. The whole
 function group took 319 s there, with 125 s for coverage and 318 s for
 mutants, which both build the second bench as well. With three jobs, the
 bench check took 86 s, coverage 92 s and mutants 223 s on ``473a152`` (run
-s7), and 122 s, 125 s and 288 s on ``40e283d`` (run s7b).
+s7), and 122 s, 125 s and 288 s on ``40e283d`` (run s7b). With six jobs
+on ``cb702a1`` (run fn-29) they took 46 s, 49 s and 132 s, and the eleven
+runs 7.0 s of simulation together.

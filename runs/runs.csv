@@ -32,3 +32,4 @@ rel12-eco-a,1eeae27,timing ECO (stopped),0.151,0,0.058,0,0,,"release 1.2 build, 
 rel12-eco-b,ac3b20b,sign-off (failed),0.151,0,0.058,0,,,"release 1.2 build, second ECO run (tree sized in round 1 only): round 1 as before, round 2 clean; sign-off failed parasitics (14 clock_upper nets left open by round 1's detailed route, with no violation reported) and grid (12896 supply pins of dont_touch spare cells on no net, ODB-0383); figures read on the open nets"
 release-1.2,cd92a93,sign-off,0.113,0,0.059,0,0,1825258,"release 1.2 build, third ECO run (rule taken off before the rounds, spare supply pins joined): round 1 -0.565 to +0.113 ns extracted, round 2 clean; sign-off failed only rebuilt and record against release 1.1; mean 1.977 ns, skew 0.315 ns, clock power 10.17 mW of 38.16 mW; 96 hold delay cells; 208 spare groups; 85297 decaps, 2858 pF (estimate)"
 eco-trial-1.2,cd92a93,metal ECO and sign-off (release 1.2 database),0.113,0,0.059,,0,,"trial change list through spare_g169's inverter pair (79 um from the load) on the release 1.2 final database; 4 nets rerouted, no cell changed; ECO sign-off 30 passed, only record failed (no rows for the trial, which is not handed over)"
+release-1.3,cb702a1,sign-off,0.220,0,0.049,0,0,1822508,"release 1.3 build, one make signoff from a clean checkout: facet table pins only fall at a core reset (taken and read_slot without reset); placement -0.118 ns, global route -0.211 ns, route stage 1490 s, routed extraction -0.425 ns with skew 0.412 ns; ECO round 1 sized the tree (to 0.326 ns), round 2 +0.164 to +0.220 ns, round 3 clean, 2220 s; sign-off failed only rebuilt and record against release 1.2; mean 1.912 ns, skew 0.311 ns, clock power 8.87 mW of 36.73 mW; 153 hold delay cells; 208 spare groups; 85468 decaps, 2863 pF (estimate)"

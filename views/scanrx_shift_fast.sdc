@@ -50,35 +50,35 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 # Outside delays are plain values against the clock ports. Each holds the
 # budget plus the clock arrival at the register that the source constraints
 # take as reference, late for -max and early for -min, at this corner:
-#   clk_core  0.898  0.812 ns  u_feature_out.record_s13[32]$_DFF_P_/CLK
-#   clk_apb   0.448  0.405 ns  u_apb_slave.hold_wdata[6]$_DFFE_PP_/CLK
+#   clk_core  0.864  0.782 ns  u_resampler.u_fir_halo.g_tap[5].product_reg[0]$_DFF_P_/CLK
+#   clk_apb   0.455  0.412 ns  u_apb_slave.apb_prdata[29]$_DFF_PN0_/CLK
 
 # West edge, ADC front end
-set_input_delay  -clock clk_core -max   6.548 [get_ports {adc_valid adc_sos adc_sos_time* adc_fsc* adc_halo* adc_fl1* adc_fl2*}]
-set_input_delay  -clock clk_core -min   0.812 [get_ports {adc_valid adc_sos adc_sos_time* adc_fsc* adc_halo* adc_fl1* adc_fl2*}]
-set_output_delay -clock clk_core -max   4.752 [get_ports adc_facet*]
-set_output_delay -clock clk_core -min  -0.812 [get_ports adc_facet*]
+set_input_delay  -clock clk_core -max   6.514 [get_ports {adc_valid adc_sos adc_sos_time* adc_fsc* adc_halo* adc_fl1* adc_fl2*}]
+set_input_delay  -clock clk_core -min   0.782 [get_ports {adc_valid adc_sos adc_sos_time* adc_fsc* adc_halo* adc_fl1* adc_fl2*}]
+set_output_delay -clock clk_core -max   4.786 [get_ports adc_facet*]
+set_output_delay -clock clk_core -min  -0.782 [get_ports adc_facet*]
 
 # East edge, feature pixels
-set_output_delay -clock clk_core -max   3.002 [get_ports {feat_valid feat_data*}]
-set_output_delay -clock clk_core -min  -0.812 [get_ports {feat_valid feat_data*}]
+set_output_delay -clock clk_core -max   3.036 [get_ports {feat_valid feat_data*}]
+set_output_delay -clock clk_core -min  -0.782 [get_ports {feat_valid feat_data*}]
 
 # North edge, APB
-set_input_delay  -clock clk_apb  -max  10.448 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay  -clock clk_apb  -min   0.405 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay -clock clk_apb  -max   9.552 [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_output_delay -clock clk_apb  -min  -0.405 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay  -clock clk_apb  -max  10.455 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay  -clock clk_apb  -min   0.412 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay -clock clk_apb  -max   9.545 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay -clock clk_apb  -min  -0.412 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # South edge, scan chains 0 to 7 on clk_core and chain 8 on clk_apb. The tester
 # gets half of the 40 ns shift period on each side of the block.
-set_input_delay  -clock clk_core -max  20.898 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay  -clock clk_core -min   0.812 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max  19.102 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min  -0.812 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay  -clock clk_apb  -max  20.448 [get_ports {scan_in[8]}]
-set_input_delay  -clock clk_apb  -min   0.405 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_apb  -max  19.552 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_apb  -min  -0.405 [get_ports {scan_out[8]}]
+set_input_delay  -clock clk_core -max  20.864 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  -clock clk_core -min   0.782 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max  19.136 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min  -0.782 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay  -clock clk_apb  -max  20.455 [get_ports {scan_in[8]}]
+set_input_delay  -clock clk_apb  -min   0.412 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_apb  -max  19.545 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_apb  -min  -0.412 [get_ports {scan_out[8]}]
 
 # ------------------------------------------------------------------------------
 # Crossings between clk_core and clk_apb
