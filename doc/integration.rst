@@ -19,8 +19,8 @@ time the block.
 Every figure below comes from release 1.3 and from the sign-off run of its
 build, unless a table or sentence names another source. The release 1.3
 build ran every stage once with ``make signoff`` from a clean checkout of
-commit ``cb702a1``. The release commit holds this sheet and the release 1.3
-views, and its sign-off status is given in section 11. Release 1.2
+commit ``cb702a1``. The release commit is ``d025ae5``, which holds the release
+1.3 views, and its sign-off status is given in section 11. Release 1.2
 (release commit ``dcc8d76``) is the previous release.
 
 Ten tables of this sheet are written by ``scripts/datasheet.py``, and the
@@ -618,7 +618,10 @@ record allows (check record). They are listed below.
    wire length (um)           2,608,237      2,532,934      52,200
    =========================  =============  =============  =========
 
-The other 29 checks passed.
+The other 29 checks passed. With the build's checkout moved to the release
+commit ``d025ae5``, the run with ``--release`` ended as follows::
+
+   SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults
 
 Every own check of the project passed on the same database in the release
 build's ``make signoff``: the enable and broadcast report and

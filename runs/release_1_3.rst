@@ -242,9 +242,21 @@ the decap capacitance), and every clock buffer has some, 2.77 pF at least
 =================
 
 The release commit holds the views, ``runs/signoff.csv``, the layout
-picture, this record and the run table of the build. It differs from
-cb702a1 in no file that a flow stage reads, so a clean build of it is this
-build.
+picture, this record and the run table of the build, and is commit
+d025ae5. It differs from cb702a1 in no file that a flow stage reads, so a
+clean build of it is this build. The build's checkout was moved to
+d025ae5, and ``signoff run signoff/scanrx.toml --release -j 8`` on the same
+build (build/signoff/release-1.3) ended as follows::
+
+   SIGNOFF PASS scanrx: 31 passed; not applicable: frozen, levels, faults
+
+``rebuilt`` passed with all 8 views equal to the committed ones and
+``record`` with all 19 recorded figures. The own checks were not run again
+on that commit, since they read only the build, which did not change; they
+had passed in the build's ``make signoff``. The mission results
+(``runs/mission_results.rst``) were written from the release run, the
+integration sheet's ten generated tables by ``scripts/datasheet.py`` from
+the build's views and its first sign-off run.
 
 The layout picture (``runs/layout.png``, ``make layout_image``) shows the
 base layers: the decap fill in grey and each spare group marked.
