@@ -533,6 +533,81 @@ def case_unlocked(case):
     require(all(length == LINE_PIXELS for length in line_lengths(case).values()), "a line is short")
 
 
+# Case reference: the facets alternate between short and long periods, so
+# that the half period and the timeout limit of the facet whose line runs
+# (the reference facet) and those of the facet after it lie far apart. Each
+# of the four decisions below falls one way by the reference facet's period
+# and the other way by the next facet's, at least DECISION_MARGIN samples
+# from both limits.
+REFERENCE_PERIODS = (1430, 2330)
+DECISION_MARGIN   = 64
+
+
+def case_reference(case):
+    rng = case.rng
+    model = case.model
+    for facet in range(FACETS):
+        case.write(period_addr(facet), period_value(REFERENCE_PERIODS[facet % 2] + 40 * rng.random()))
+    case.load_table(near_unity_table(rng))
+
+    def samples(facet):
+        return model.period[facet % FACETS] / 256
+
+    def apart(offset, by_reference, by_next, what):
+        require((offset - by_reference) * (offset - by_next) < 0 and
+                min(abs(offset - by_reference), abs(offset - by_next)) >= DECISION_MARGIN,
+                f"{what}: {offset:.1f} samples against {by_reference:.1f} and {by_next:.1f}")
+
+    scene = ObjectScene(DARK, 25)
+    random_objects(scene, rng, 11, 30)
+    scan = Scanner(case, scene, 120 + rng.random())
+    lines = [scan.line(samples(model.facet_next)) for _ in range(2)]
+
+    # Facet 2 (short) ends 0.65 of its period after its start: past its
+    # half period, short of the half period of facet 3.
+    facet = model.facet_next
+    duration = 0.65 * samples(facet)
+    apart(duration, samples(facet) / 2, samples(facet + 1) / 2, "early start")
+    lines.append(scan.line(duration))
+
+    # Facet 3 (long) has a doubled start 0.4 of its period after its start:
+    # short of its half period, past the half period of facet 4.
+    facet = model.facet_next
+    double = round(0.4 * samples(facet))
+    apart(double, samples(facet) / 2, samples(facet + 1) / 2, "doubled start")
+    lines.append(scan.line(samples(facet), double=double))
+
+    # The start of facet 5 is missing, and the next comes 2,800 samples
+    # after that of facet 4 (short): past the timeout limit of facet 4,
+    # short of that of facet 5. The timeout skips facet 5.
+    facet = model.facet_next
+    apart(2800, 1.5 * samples(facet), 1.5 * samples(facet + 1), "missing start after a short facet")
+    lines.append(scan.line(samples(facet)))
+    scan.line(2800 - samples(facet), flag=False)
+    require(model.missed == 1 and model.facet_next == (facet + 2) % FACETS, "no timeout after facet 4")
+
+    # Facet 6, then the start of facet 0 is missing, and the next comes
+    # 3,000 samples after that of facet 7 (long): short of the timeout limit
+    # of facet 7, past that of facet 0. No timeout, and facet 0 follows.
+    lines.append(scan.line(samples(model.facet_next)))
+    facet = model.facet_next
+    apart(3000, 1.5 * samples(facet), 1.5 * samples(facet + 1), "missing start after a long facet")
+    lines.append(scan.line(samples(facet)))
+    scan.line(3000 - samples(facet), flag=False)
+
+    for _ in range(3):
+        lines.append(scan.line(samples(model.facet_next)))
+    lines.append(scan.last_line(samples(model.facet_next)))
+    case.tail(*case.status_reads(), *case.period_reads())
+
+    require(model.missed == 1 and model.rejected == 1, "missed or rejected count")
+    facets = {p.line: p.facet for p in case.pixels}
+    seen = [facets[line] for line in lines]
+    require(seen == [0, 1, 2, 3, 4, 6, 7, 0, 1, 2, 3], f"line facets {seen}")
+    short = [line for line, length in line_lengths(case).items() if length < LINE_PIXELS]
+    require(short == [lines[2]], f"short lines {short}")
+
+
 def case_phase(case):
     rng = case.rng
     durations = [1862 + (2276 - 1862) * facet / 7 + rng.random() for facet in range(FACETS)]
@@ -955,6 +1030,7 @@ CASES = {
     "apb_regs":   case_apb_regs,
     "queues":     case_queues,
     "unlocked":   case_unlocked,
+    "reference":  case_reference,
 }
 
 

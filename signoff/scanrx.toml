@@ -82,7 +82,8 @@ plusargs = [
     "+test=reset_both +seed=1",
     "+test=period_race",
     "+test=table_reset",
-    "+test=table_skew"
+    "+test=table_skew",
+    "+test=power_up +verilator+rand+reset+1"
 ]
 
 # ---------------------------------------------------------------------------
