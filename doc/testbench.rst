@@ -89,8 +89,8 @@ findings".
    +test=workload       case workload, the sustained traffic that gives the    spec 3.1, 3.3
                         throughput and latency figures and the activity for
                         power
-   +test=lines          cases lines, phase and unlocked (see below)            DR-1, DR-2, spec 2.2, 2.3;
-                                                                               interface 3
+   +test=lines          cases lines, phase, unlocked and reference (see        DR-1, DR-2, spec 2.2, 2.3;
+                        below)                                                 interface 3
    +test=pixels         cases revisit, bins, window, tags and queues           DR-3, DR-4, R2-2, R2-3,
                         (queues: see below)                                    R2-6, spec 2.5, 2.6, 4.2
    +test=values         case values                                            DR-5, spec 2.4, 2.8
@@ -113,6 +113,11 @@ findings".
                         write in mid-line, with the reset skew model of
                         section 6 in the second bench, then every table
                         word read back (see below)
+   +test=power_up       with ``+verilator+rand+reset+1``, every flop, latch    interface 3, 5; spec 5.2
+                        and memory of the design starting at 1: register
+                        reset values after one reset pulse, STATUS 0 after
+                        the clear sweep, then case phase with no further
+                        reset (see below)
    ===================  =====================================================  ===========================
 
 Case queues fills the bank queues of block specification section 4.2 with
@@ -139,6 +144,46 @@ lines that follow must take facets 6, 7 and 0. A missed start taken before
 the first line would advance facet_next and the missed count, so it would
 show in these reads, in ``adc_facet``, and in the facet field and table
 word of every pixel.
+
+Case reference gives the even facets periods of 1,430 to 1,470 samples and
+the odd facets 2,330 to 2,370, so that the half period and the timeout
+limit of the facet whose period predicts the next start (``ref_facet``,
+block specification section 2.2) lie far from those of the facet after
+it. Four decisions each fall one way by the reference facet's limit and
+the other way by the next facet's, at least 64 samples from both, which
+the generator requires of the drawn periods. The start of facet 3 comes 0.65
+of the period of facet 2 after its start and is taken. Facet 3 has a
+doubled start 0.4 of its period after its own, which is rejected. The
+start of facet 5 is missing and the next comes 2,800 samples after that of
+facet 4, past facet 4's timeout limit, so the timeout skips facet 5 and the
+start is taken for facet 6. The start of facet 0 is missing and the next
+comes 3,000 samples after that of facet 7, short of facet 7's timeout
+limit, so no timeout is taken and the start is taken for facet 0. STATUS,
+FACET and the line facets then show one missed and one rejected start and
+the facet order 0, 1, 2, 3, 4, 6, 7, 0, 1, 2, 3. Each of the four
+outcomes, taken alone, would differ with the next facet's limits in place
+of the reference facet's. On a scratch copy of the RTL in which the limit
+registers take the period of facet_next in every cycle without a start and
+keep the old reference facet's at a start (line 154 of ``facet_timing.sv``
+with its condition inverted), run lines fails in case reference, first at
+``adc_facet`` after the early start, and every other run passes (scratch
+run w-m1).
+
+Run power_up is given ``+verilator+rand+reset+1``, a run-time option of the
+simulator that starts every variable of the design and of the testbench
+that has no initial value at all ones, as flops without a reset may be at
+power-up. It fails at once without that option. One pulse on both resets
+must then give every register its reset value (STATUS 0x1 while the clear
+sweep runs and 0 after it), and case phase plays after that pulse with no
+further reset. A flop that the reset should clear but does not, and whose
+1 reaches a compared port, shows here; STATUS bit 1, the sticky overflow
+bit, is one that no input at the ports can set (section 8). On a scratch copy of
+the RTL whose core reset leaves that bit alone (line 189 of
+``apb_bridge.sv`` emptied), run power_up fails at its first STATUS read,
+0x3 for 0x1, and at three later STATUS reads, and every other run passes
+(scratch run w-m2). The run covers one power-up state; the
+gate-level check of the sign-off command runs every run from three random
+states and from all ones on the netlists.
 
 A PERIOD write is clamped as a whole 32-bit value. Run apb writes each of
 bits 31:20 alone, over bits 19:0 of 0, 0xABCDE and 0xFFFFF, and each must
@@ -352,7 +397,7 @@ The bench check of the sign-off command does not let the testbench reach
 inside the design, so the checks that need internal signals, and the reset
 skew model of run table_skew, run in a
 second bench (``[[extra_bench]]`` in ``signoff/scanrx.toml``). It is
-``scanrx_tb`` with the checks bound into the design, on the same eleven
+``scanrx_tb`` with the checks bound into the design, on the same twelve
 runs.
 The coverage check runs it beside the design's own bench, and the bench
 check does not. The mutant check also builds it, but on its flattened
@@ -441,8 +486,13 @@ The following points are not checked, or only in part:
 
 - The 32 filter phases (DR-2) are not visible at the ports. Their coverage
   rests on case phase.
-- STATUS bit 1 is only required to stay 0, so the overflow path is not
-  exercised.
+- STATUS bit 1 is only required to be 0, since no input at the ports can
+  fill a bank queue (block specification, section 4.2). The setting of the
+  sticky bit and its clearing by a STATUS write are therefore not
+  exercised. Its clearing by the core reset is seen only in run power_up,
+  where the bit starts at 1.
+- The bench holds twelve runs, the most that the sign-off command's bench
+  check takes, so a further run means merging two.
 - The interface does not give the outcome of a PERIOD write against the
   loop update of the same facet. Run period_race reads it back at the ports
   and places the divider start by the RTL's outcome (section 3), and the
@@ -508,19 +558,20 @@ the text of some expressions, so the draw of ``c4637ea`` is not the earlier
 one. The last two commits change no RTL and keep the draw of ``c4637ea``.
 ``cb702a1`` mends the facet table's reset and adds run table_skew (run
 fn-29, on that RTL with the documents of ``0097b4d``); its draw numbers the
-u_gate_s8 enable 109.
+u_gate_s8 enable 109. ``f9842f1`` adds case reference and run power_up
+and changes no RTL, so it keeps that draw (run fn-32).
 
 .. table:: Mutant and coverage results
 
-   =======================  ========  ============  ============  ============  ============  ============  ============
-   Figure                   Bar       ``a94b1a6``   ``00ea6f4``   ``c4637ea``   ``473a152``   ``40e283d``   ``cb702a1``
-   =======================  ========  ============  ============  ============  ============  ============  ============
-   mutants caught, all      26 of 30  28 of 30      29 of 30      29 of 30      29 of 30      30 of 30      30 of 30
-   mutants caught, control  14 of 20  19 of 20      19 of 20      19 of 20      19 of 20      19 of 20      19 of 20
-   survivors                          7, 30, 107    7, 107        7, 108        7, 108        108           109
-   lines covered            90%       98.6%         98.6%         98.6%         98.6%         98.6%         98.6%
-   branches covered         90%       96.9%         97.3%         97.3%         97.3%         97.3%         97.3%
-   =======================  ========  ============  ============  ============  ============  ============  ============
+   =======================  ========  ============  ============  ============  ============  ============  ============  ============
+   Figure                   Bar       ``a94b1a6``   ``00ea6f4``   ``c4637ea``   ``473a152``   ``40e283d``   ``cb702a1``   ``f9842f1``
+   =======================  ========  ============  ============  ============  ============  ============  ============  ============
+   mutants caught, all      26 of 30  28 of 30      29 of 30      29 of 30      29 of 30      30 of 30      30 of 30      30 of 30
+   mutants caught, control  14 of 20  19 of 20      19 of 20      19 of 20      19 of 20      19 of 20      19 of 20      19 of 20
+   survivors                          7, 30, 107    7, 107        7, 108        7, 108        108           109           109
+   lines covered            90%       98.6%         98.6%         98.6%         98.6%         98.6%         98.6%         99.4%
+   branches covered         90%       96.9%         97.3%         97.3%         97.3%         97.3%         97.3%         99.1%
+   =======================  ========  ============  ============  ============  ============  ============  ============  ============
 
 Survivor 30, the timeout gate of facet timing stuck at 1, is caught by run
 lines in case unlocked. Survivor 7 is the table-request hold and survivor
@@ -534,7 +585,15 @@ In run s7b the table use check catches mutant 7 (run table_reset, the
 first that the mutant check reports), and the design's own bench alone
 still gives 29 of 30 and 19 of 20. Mutant 108 is the only survivor, and
 in run fn-29 on ``cb702a1`` the same enable, mutant 109, is the only one;
-the design's own bench alone gives 29 of 30 and 19 of 20 there too.
+the design's own bench alone gives 29 of 30 and 19 of 20 there too, and
+again in run fn-32 on ``f9842f1``. The coverage of ``f9842f1`` is that of
+the design's own bench alone. Its rise over ``cb702a1`` comes from run
+power_up's start at all ones: the overflow branch of the sticky bit, the
+default state of the bridge's request machine and an aborted access in
+the APB slave are each reached once there and in no other run (coverage
+data of run fn-32, merged per run with ``verilator_coverage``). Branches
+that only a start at all ones reaches show nothing of the design's
+function after reset.
 
 Case unlocked lengthens run lines from 624 to 959 us of simulated time and
 from 1.1 to 1.6 s of wall time. With four jobs, the bench check took 29 s
@@ -549,4 +608,7 @@ mutants, which both build the second bench as well. With three jobs, the
 bench check took 86 s, coverage 92 s and mutants 223 s on ``473a152`` (run
 s7), and 122 s, 125 s and 288 s on ``40e283d`` (run s7b). With six jobs
 on ``cb702a1`` (run fn-29) they took 46 s, 49 s and 132 s, and the eleven
-runs 7.0 s of simulation together.
+runs 7.0 s of simulation together. With twelve jobs on ``f9842f1`` (run
+fn-32) they took 35 s, 36 s and 108 s, and the twelve runs 10.3 s of
+simulation together, of which run lines, with case reference, took 1.3 s
+of wall time and run power_up 0.4 s.

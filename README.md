@@ -34,7 +34,7 @@ checkout of `cb702a1`, and its sign-off runs (`runs/release_1_3.rst`).
 | Static IR drop | within 3% per rail | 0.13% (1.54 mV), static, fed over the TopMetal1 pins | release 1.3 sign-off, ir | closed |
 | DRC, LVS | no marker; every pin on its net | DRC 0 markers with the kit's deck (extra and density rules left out); LVS passes | release 1.3 sign-off | closed |
 | Testbench | self-checking, bit-exact against the model | every bench run passes, runs period_race, table_reset and table_skew included | release 1.3 sign-off, bench | closed |
-| Coverage | 90% lines and branches | 98.6% lines, 97.3% branches | release 1.3 sign-off, coverage; CI | closed |
+| Coverage | 90% lines and branches | 98.6% lines, 97.3% branches in the release 1.3 sign-off; 99.4% lines, 99.1% branches with the bench of `f9842f1` | release 1.3 sign-off, coverage; run fn-32 on `f9842f1`, CI | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 96.7% of all, 95% in control by the design's own bench (29 of 30, 19 of 20); 30 of 30 and 19 of 20 with the second bench | release 1.3 sign-off, mutants | closed |
 | Scan shift | every chain shifts walking zero and 0011 | 9 chains of 89 to 698 flops | release 1.3 final netlist, scripts/scan_shift_sim.sh | closed |
 | Hand-off views | LEF, Liberty, SDC, pin order equal to the rebuilt ones; view checks pass | LEF, Liberty and view-timing checks pass (views within 100 ps of flat timing with the hand-off driver, 2 ps ideal); 8 of 8 rebuilt views equal to the committed ones | release 1.3 commit `d025ae5` on its build, `--release`; own checks | closed |
@@ -58,6 +58,22 @@ module with the frozen one, to which the two facet timing mends are applied
 induction proof. The proof holds for every output in every cycle after a
 single reset, and for every output but `phase_s2` under any sequence of
 resets, since a later reset clears `phase_s2` only in the current version.
+
+Commit `f9842f1` adds two bench tests and changes no RTL
+(`doc/testbench.rst`, section 3; `runs/reference_power_up_tests.rst`).
+Case reference, in run lines, gives the facets alternately short and long
+periods, so that each early, doubled or missing start is decided one way
+by the reference facet's period and the other way by the next facet's. Run
+power_up starts the design with every flop and memory at 1 and reads every
+register's reset value after one reset pulse. On scratch copies of the
+RTL, run lines fails with the half-period and timeout limits loaded from
+facet_next's period, and run power_up fails with the sticky overflow bit
+of STATUS left out of the core reset. On `f9842f1` the function group
+passes (run fn-32): bench 16 of 16 items, coverage 99.4% of lines and
+99.1% of branches, the rise coming from run power_up's start at all ones,
+and mutants 30 of 30 and 19 of 20 (29 of 30 by the design's own bench),
+survivor 109. The release 1.3 figures above come from the bench of eleven
+runs.
 
 ## Release 1.3 against release 1.2
 
@@ -107,7 +123,10 @@ neither, with the access ending with `apb_pslverr` = 1, and the reset skew
 model covers one order of the reset's sinks only; the ECO rounds take the
 clock_upper rule off the upper clock nets, so rerouted parts of those nets
 need not keep it; the spare cells' supply pins are joined in the ECO stage,
-not where the cells are made; and mutant survivor 109 is not proved.
+not where the cells are made; mutant survivor 109 is not proved; and no
+input at the ports can set STATUS bit 1, so its setting and its clearing
+by a STATUS write are not exercised (its clearing by the core reset is,
+in run power_up).
 
 ## Releases
 
@@ -124,7 +143,8 @@ database in the build's `make signoff`. To rebuild the release, check out
 `d025ae5`, link `build/` to an empty folder and run `make signoff`. Later
 commits change no file that a flow stage reads: they carry the release
 verdict into this README, the integration sheet, the release record and
-the mission results.
+the mission results, and `f9842f1` adds case reference and run power_up
+to the bench.
 
 Release 1.2 (release commit `dcc8d76`, built by `cd92a93`) is the previous
 hand-off (`runs/release_1_2.rst`), and the trial builds that led to it are
